@@ -25,7 +25,7 @@ xcheck:
 
 # checks that need only the sources
 ci-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # flow through global placement, then the early sign-off and the floorplan check
 ci-flow: place-global

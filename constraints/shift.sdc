@@ -36,6 +36,11 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set bus_clock [at_mean_arrival hclk]
 
+# scan shift: both resets are held inactive while the chains shift, so the reset
+# synchroniser's bypass carries no edge of rst_core_n and no recovery or removal is timed
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports hresetn]
+
 # clk_core ports: both streams, the clk_core reset and scan chains 0 to 13
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready rst_core_n}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tid m_axis_tuser}]
@@ -56,10 +61,5 @@ set_input_delay {*}$bus_clock -min 0 $bus_inputs
 set_output_delay {*}$bus_clock -max 2000 $bus_outputs
 set_output_delay {*}$bus_clock -min 0 $bus_outputs
 
-# crossings between clk_core and hclk
-# the chains never cross clocks, and functional crossings keep the bound of functional mode
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-# the clocks are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# No path crosses between clk_core and hclk in shift mode: every flip-flop takes its scan
+# input, and no chain crosses clocks, so the crossing bounds of functional mode are not needed.

@@ -41,7 +41,8 @@ except tomllib.TOMLDecodeError as error:
 
 srams = []
 with open(arguments.report) as handle:
-    lines = handle.read().splitlines()
+    # a copy of the report may open with comment lines that say where it came from
+    lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
 if not lines or lines[0].split("\t") != COLUMNS:
     fail(f"{arguments.report} does not start with the columns {' '.join(COLUMNS)}")
 for number, line in enumerate(lines[1:], 2):

@@ -30,6 +30,34 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# AHB-Lite slave (interface document, AHB-Lite slave): no wait states and always OKAY
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the slave inserts no wait states and answers every transfer OKAY, so both outputs are registered constants"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "hburst, hprot and hmastlock are ignored (bursts are taken as single transfers); NONSEQ and SEQ are both taken, so htrans[0] does not decide a transfer"
+
+# clock crossings (specification, Settings and commit; Status)
+[[crossing]]
+scheme = "synchroniser"
+from = ["frame_number[1]_reg", "u_ctrl.commit_request_reg", "u_ctrl.u_cdc.acknowledge_reg", "u_ctrl.u_cdc.frame_gray[*]_reg", "u_ctrl.u_cdc.gen_status[*].pulse_reg"]
+reason = "commit request and acknowledge levels, the frame counter in Gray code (one of its registers is shared by synthesis with a register of the binary counter, whose name it takes) and the status pulses, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_sync.meta_n_reg", "u_rst_sync.release_n_reg"]
+reason = "rst_core_n is asserted asynchronously and released through the two-stage reset synchroniser of clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.bank_target_frame[*]_reg", "u_ctrl.bank_table[*]_reg", "u_ctrl.bank_clear_prev_reg", "u_ctrl.bank_pose_ty[*]_reg", "u_ctrl.bank_pose_tx[*]_reg", "u_ctrl.bank_pose_e[*]_reg", "u_ctrl.bank_pose_d[*]_reg", "u_ctrl.bank_pose_b[*]_reg", "u_ctrl.bank_pose_a[*]_reg", "u_ctrl.bank_occ_threshold[*]_reg", "u_ctrl.bank_decay[*]_reg", "u_ctrl.bank_clamp[*]_reg"]
+reason = "the settings bank of hclk is held from the commit request until its acknowledge; clk_core reads it only under the synchronised commit request (target match) and takes it at a frame start"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
@@ -81,3 +109,16 @@ build = "python3 tests/faults/gds_m8.py build/flow/final.gds"
 command = "python3 scripts/gds_layers.py build/flow/final.gds"
 says = "gds_layers: FAIL"
 needs = ["build/flow/final.gds"]
+
+[[fault]]
+name = "sram_power_low"
+build = "python3 tests/faults/sram_power_low.py tests/faults/sram_power_report.tsv"
+command = "python3 scripts/sram_power.py tests/faults/sram_power_report.tsv"
+says = "sram_power: FAIL"
+
+[[fault]]
+name = "sram_clock_late"
+build = "env FAULT_DB=build/flow/final.odb openroad -exit -no_init tests/faults/clock_sram_late.tcl"
+command = "env CLOCK_DB=build/flow/final.odb openroad -exit -no_init scripts/clock_report.tcl"
+says = "clock_report: FAIL"
+needs = ["build/flow/final.odb"]
