@@ -24,8 +24,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80} message]} {
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 80
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 80} message]} {
     puts "route: hold repair stopped: $message"
 }
 global_route -start_incremental

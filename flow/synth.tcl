@@ -15,6 +15,16 @@ foreach lib $map_libs {
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design_top {*}$design_files
 hierarchy -check -top $design_top
 
+# Memories become registers first, one a word and bit under the array's own name, as the
+# RTL reads. Mapped later, inside synth, the window shift registers merged into wide
+# words and a FIFO's words lost their names, so the final netlist's registers no longer
+# paired with the RTL's in the register-by-register comparison.
+yosys proc -norom
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # synchroniser flops for the scan stitcher, listed before flattening drops the module names
 setattr -set ogd_sync 1 ogd_sync*/t:*
 
