@@ -155,10 +155,12 @@ PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-
 .PHONY: signoff signoff-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
 
 signoff: final
-	$(MAKE) signoff-run; status=$$?; $(MAKE) -k project-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k project-checks || status=1; exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/gunsan_ogd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/gunsan_ogd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 project-checks: $(PROJECT_CHECKS)
 

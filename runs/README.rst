@@ -17,11 +17,15 @@ clock tree, direct SRAM taps (2)  cts           -       -         -147.3  -     
 clock tree, buffered SRAM taps    cts           +8.9    0         +3.5    -         -          11,328    ``clock_tree.rst``
 global route with repair          route_global  +3.9    0         +5.0    0         -          -         ``routing.rst``
 first detailed route              route         -       -         -       0         0          -         ``routing.rst`` (DPL-0050)
+detailed route, fillers fixed     final         -16.4   -303.9    -9.0    0         0          -         ``first_signoff.rst``
+first whole sign-off, dff9ef3     signoff       -21.8   -482.7    -2.8    -         0          11,202    ``first_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
 against 14 mV. The ideal-clock hold figure of the placement is not a result. Global routing left no overflow on
 any layer; M2 and M3 are the fullest at 27% and 25% of their resources, M6 at 11% and M7 at 0.3%. The first
 detailed route reached zero router violations after 31.5 minutes but stopped in filler placement before its
-database was written, so no routed slack was read. Its re-run with the SLVT fillers in the filler list had not
-finished when this table was written, and no whole sign-off run has read a routed layout yet.
+database was written. Its re-run with the SLVT fillers in the filler list reached zero violations in 31.9
+minutes (6 threads); the ``final`` row is the flow's own report on the extracted SPEF in one session with
+both corners, and the sign-off row is ``signoff run`` on the same layout (setup at SS, hold is the worst
+functional hold; the shift-mode removal miss of 75 ps is in ``first_signoff.rst``).

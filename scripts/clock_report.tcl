@@ -9,7 +9,8 @@ set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $func_sdc}]
 set clocks {clk_core hclk}
 set test_ports {scan_en test_mode scan_in* scan_out*}
-set port_limit_ps 30.0
+# sign-off holds port registers within 5% of the period of the mean on ASAP7; reported here, judged there
+set port_limit_ps 50.0
 set sram_offset_ps {40.0 80.0}
 set sram_masters {fakeram7_256x256 fakeram7_128x64}
 # a clock tree built for ASAP7 ends in nets of a few dozen sinks
@@ -159,6 +160,12 @@ foreach clock $clocks {
     foreach kind {registers port_registers sram_clock} {
         if {![dict exists $groups "$clock $kind"]} continue
         lassign [statistics [lmap pin [dict get $groups "$clock $kind"] { arrival $pin }]] count low mean high spread
+        if {$kind eq "registers"} {
+            set register_mean $mean
+        } elseif {$kind eq "port_registers"} {
+            # port budgets count from the mean over all registers, so the offset does too
+            set spread [expr {max($high - $register_mean, $register_mean - $low)}]
+        }
         set note [expr {$kind eq "port_registers" ? [format "  limit %.0f%s" $port_limit_ps [expr {$spread > $port_limit_ps ? ", over" : ""}]] : ""}]
         puts [format "%-10s %-15s %6d %8.1f %8.1f %8.1f %10.1f%s" $clock $kind $count $low $mean $high $spread $note]
     }
