@@ -36,14 +36,23 @@ proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# mean clock arrival at the registers that launch into an SRAM
+# mean clock arrival at the registers that launch into an SRAM; the registers are
+# found once, since the taps change only their arrivals
+set launch_pins {}
 proc launch_mean {inst_name} {
-    set data_pins [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+    if {![dict exists $::launch_pins $inst_name]} {
+        set data_pins [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+        set starts {}
+        foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+            if {[get_property $start is_port]} continue
+            set driver [get_cells -of_objects $start]
+            if {[get_property $driver ref_name] in $::macro_masters} continue
+            lappend starts $start
+        }
+        dict set ::launch_pins $inst_name $starts
+    }
     set arrivals {}
-    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
-        if {[get_property $start is_port]} continue
-        set driver [get_cells -of_objects $start]
-        if {[get_property $driver ref_name] in $::macro_masters} continue
+    foreach start [dict get $::launch_pins $inst_name] {
         set at [arrival $start]
         if {$at ne "" && $at ne "INF"} {
             lappend arrivals $at
@@ -55,14 +64,34 @@ proc launch_mean {inst_name} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Registers on port paths
+# Port budgets count from the mean clock arrival over all registers of a clock, so the
+# registers that ports launch or capture are kept within a few ps of that mean: a late one
+# moves to an earlier net of the same tree (behind the same clock gate), an early one gets
+# a clock buffer of its own between its net and its clock pin.
+source flow/balance_ports.tcl
+balance_port_registers {clk_core hclk} 18.0
+estimate_parasitics -placement
+
 # SRAM taps
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net of the
-# ungated register tree whose arrival leads the launching registers by about 80 ps, so
-# that the SRAM clock is 40 to 80 ps early. The buffer keeps the SRAM's pin and wire off
-# the tree. A second pass moves the SRAMs that land outside the window.
+# Each SRAM clock pin (25 fF) is driven by a clock buffer of its own beside the pin
+# (sram_clock_buffer_N, BUFx8). The buffer is fed from a net of the ungated register tree
+# through repeaters no more than 40 um apart (sram_clock_rep_N_M), since an unbuffered
+# clock wire of 100 um or more on M5 takes over 150 ps and far more slew. The tree net
+# gains only a short stub and one buffer input, so the registers below it keep their
+# balance. The tap is the tree net whose arrival, plus a stage delay for each buffer,
+# puts the SRAM clock 40 to 80 ps ahead of the mean arrival at its launching registers.
+# An SRAM still clocked too late then moves its tap up the tree, and one clocked too early
+# gets delay buffers beside its clock pin.
 set sram_lead_ps {40.0 80.0}
-set buffer_ps 20.0
-set wire_ps_per_um 0.1
+# the taps aim 10 ps inside the window, since routed wires move the arrivals by as much
+set sram_aim_ps {50.0 70.0}
+set stage_ps 20.0
+set repeater_um 40.0
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# tree nets of a clock and the arrival at their drivers
 proc tap_nets {clock_name} {
     set nets {}
     foreach net [[block] getNets] {
@@ -76,20 +105,80 @@ proc tap_nets {clock_name} {
     }
     return $nets
 }
-proc distance_to_net {net x y} {
-    set nearest 1e12
+# the pin of a tree net nearest a point, the SRAM clock cells left out: {distance_um x y}
+proc nearest_on_net {net x y} {
+    set nearest {1e12 0 0}
     foreach iterm [$net getITerms] {
+        if {[string match sram_clock_* [[$iterm getInst] getName]]} continue
         lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < [lindex $nearest 0]} {
+            set nearest [list $distance $pin_x $pin_y]
+        }
     }
-    return [microns $nearest]
+    return [lreplace $nearest 0 0 [microns [lindex $nearest 0]]]
+}
+proc repeater_count {distance_um} {
+    return [expr {int(floor($distance_um / $::repeater_um))}]
+}
+# estimated arrival at an SRAM pin from a tap
+proc tap_estimate {net at x y} {
+    set distance [lindex [nearest_on_net $net $x $y] 0]
+    return [expr {$at + $::stage_ps * ([repeater_count $distance] + 1)}]
+}
+proc place_cell {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+# joins an SRAM's buffer to a tap through repeaters along an L from the tap to the pin
+set sram_taps {}
+proc chain_sram_clock {index net x y} {
+    dict set ::sram_taps $index $net
+    set block [block]
+    foreach inst [$block getInsts] {
+        if {[string match "sram_clock_rep_${index}_*" [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach old [$block getNets] {
+        if {[string match "sram_clock_rep_${index}_*" [$old getName]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    lassign [nearest_on_net $net $x $y] distance tap_x tap_y
+    set count [repeater_count $distance]
+    set dx [expr {$x - $tap_x}]
+    set dy [expr {$y - $tap_y}]
+    set total [expr {abs($dx) + abs($dy)}]
+    set previous $net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set along [expr {double($stage) * $total / ($count + 1)}]
+        if {$along <= abs($dx)} {
+            set at_x [expr {$tap_x + ($dx < 0 ? -$along : $along)}]
+            set at_y $tap_y
+        } else {
+            set at_x $x
+            set at_y [expr {$tap_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set repeater [odb::dbInst_create $block $::sram_buffer_master sram_clock_rep_${index}_$stage]
+        set output [odb::dbNet_create $block sram_clock_rep_${index}_$stage]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $previous
+        [$repeater findITerm Y] connect $output
+        place_cell $repeater $at_x $at_y
+        set previous $output
+    }
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $previous
 }
 proc best_tap {nets x y goal} {
     set best ""
     set best_error 1e9
     dict for {net at} $nets {
-        set estimate [expr {$at + $::buffer_ps + $::wire_ps_per_um * [distance_to_net $net $x $y]}]
-        set error [expr {abs($estimate - $goal)}]
+        set error [expr {abs([tap_estimate $net $at $x $y] - $goal)}]
         if {$error < $best_error} {
             set best_error $error
             set best $net
@@ -99,8 +188,8 @@ proc best_tap {nets x y goal} {
 }
 
 lassign $sram_lead_ps earliest latest
+lassign $sram_aim_ps aim_earliest aim_latest
 set goal_lead [expr {($earliest + $latest) / 2}]
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_buffers {}
 set candidates {}
 set index 0
@@ -116,41 +205,96 @@ dict for {name port_net} $sram_clocks {
     $buffered setSigType CLOCK
     [$buffer findITerm Y] connect $buffered
     [$inst findITerm clk] connect $buffered
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    place_cell $buffer $pin_x $pin_y
     set tap [best_tap [dict get $candidates $clock_name] $pin_x $pin_y [expr {[launch_mean $name] - $goal_lead}]]
-    [$buffer findITerm A] connect $tap
-    dict set sram_buffers $name [list $buffer $clock_name $pin_x $pin_y]
+    chain_sram_clock $index $tap $pin_x $pin_y
+    dict set sram_buffers $name [list $index $clock_name $pin_x $pin_y]
     incr index
 }
-detailed_placement
 estimate_parasitics -placement
 
-proc sram_leads {} {
-    set leads {}
+proc sram_lead {name} {
+    return [expr {[launch_mean $name] - [arrival [get_pins "$name/clk"]]}]
+}
+proc inside {lead} {
+    return [expr {$lead >= $::earliest && $lead <= $::latest}]
+}
+# An SRAM clocked too late moves its tap up the tree, one level at a time and measured,
+# until it leads its registers by at least 50 ps; each level is about one buffer earlier.
+proc parent_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"
+                && [string match "clknet_*" [[$input getNet] getName]]} {
+                return [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+dict for {name entry} $sram_buffers {
+    lassign $entry index clock_name pin_x pin_y
+    for {set level 0} {$level < 3} {incr level} {
+        if {[sram_lead $name] >= $aim_earliest} break
+        set parent [parent_net [dict get $::sram_taps $index]]
+        if {$parent eq ""} break
+        chain_sram_clock $index $parent $pin_x $pin_y
+        estimate_parasitics -placement
+    }
+}
+# An SRAM that leads by more than 70 ps gets delay buffers ahead of its own buffer, one at
+# a time, where each drives only the next buffer's input; one that takes it below the
+# window is taken out again. The same trim runs once more after legalization.
+set delay_index 0
+proc add_delay {index x y} {
+    set block [block]
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create $block $::delay_master sram_clock_delay_$::delay_index]
+    set delayed [odb::dbNet_create $block sram_clock_delayed_$::delay_index]
+    incr ::delay_index
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    $input connect $delayed
+    place_cell $delay $x $y
+    return $delay
+}
+proc remove_delay {index delay} {
+    set block [block]
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    set delayed [$input getNet]
+    set net [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    $input connect $net
+}
+proc trim_sram_clocks {} {
     dict for {name entry} $::sram_buffers {
-        dict set leads $name [expr {[launch_mean $name] - [arrival [get_pins "$name/clk"]]}]
+        lassign $entry index clock_name pin_x pin_y
+        for {set added 0} {$added < 6} {incr added} {
+            if {[sram_lead $name] <= $::aim_latest} break
+            set delay [add_delay $index $pin_x $pin_y]
+            estimate_parasitics -placement
+            if {[sram_lead $name] < $::earliest} {
+                remove_delay $index $delay
+                estimate_parasitics -placement
+                break
+            }
+        }
     }
-    return $leads
 }
-foreach pass {1 2} {
-    set moved 0
-    dict for {name lead} [sram_leads] {
-        if {$lead >= $earliest && $lead <= $latest} continue
-        lassign [dict get $sram_buffers $name] buffer clock_name pin_x pin_y
-        set input [$buffer findITerm A]
-        # the goal is corrected by what the estimate missed on the present tap
-        set bias [expr {[arrival [get_pins "$name/clk"]] - [arrival [get_pins "[$buffer getName]/A"]] - $buffer_ps}]
-        set tap [best_tap [dict get $candidates $clock_name] $pin_x $pin_y [expr {[launch_mean $name] - $goal_lead - $bias}]]
-        $input disconnect
-        $input connect $tap
-        incr moved
-    }
-    if {!$moved} break
-    estimate_parasitics -placement
-}
-dict for {name lead} [sram_leads] {
-    puts [format "sram clock: %s %.1f ps ahead of its launching registers" $name $lead]
+trim_sram_clocks
+detailed_placement
+estimate_parasitics -placement
+trim_sram_clocks
+detailed_placement
+estimate_parasitics -placement
+dict for {name entry} $sram_buffers {
+    puts [format "sram clock: %s %.1f ps ahead of its launching registers" $name [sram_lead $name]]
 }
 
 # timing repair at the slow and fast corners, with some hold margin
@@ -158,7 +302,7 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 # A hold repair that runs out of buffers leaves the rest for the record, not the stage.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 75} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 75} message]} {
     puts "cts: hold repair stopped: $message"
 }
 detailed_placement

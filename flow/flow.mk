@@ -87,7 +87,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 
 # clock trees and repair
 $(FLOW_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ flow/cts.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
+	@$(STAMP) $@ flow/cts.tcl flow/balance_ports.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,flow/cts.tcl,cts)
