@@ -24,6 +24,10 @@ opt_clean
 memory_collect
 memory_map
 opt_clean
+# Equal registers of different instances stay apart (the decoders' table copies, the
+# fusion units' settings, the slices' write enables): each copy serves its own
+# instance's place, and every register then pairs with its RTL register by name.
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$dffsr} {t:$aldff}
 
 # synchroniser flops for the scan stitcher, listed before flattening drops the module names
 setattr -set ogd_sync 1 ogd_sync*/t:*
