@@ -4,6 +4,21 @@ open_stage route
 set ::clock_tree_built 1
 read_mode_sdc $func_sdc
 
+# A net that shares its name with an instance (the repeater chains of the SRAM clocks
+# name both alike) would make the Verilog netlist illegal, so such a net takes a suffix.
+set instance_names {}
+foreach inst [[block] getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[block] getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # database, DEF and netlist
 # These are written before extraction, which drops the router's patches.
 save_stage final

@@ -154,7 +154,7 @@ SIGNOFF_JOBS ?= 6
 PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-floorplan-final check-straps-final xcheck
 .PHONY: signoff signoff-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
 
-signoff: final
+signoff: final sources
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k project-checks || status=1; exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
