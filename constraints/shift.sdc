@@ -61,5 +61,12 @@ set_input_delay {*}$bus_clock -min 0 $bus_inputs
 set_output_delay {*}$bus_clock -max 2000 $bus_outputs
 set_output_delay {*}$bus_clock -min 0 $bus_outputs
 
-# No path crosses between clk_core and hclk in shift mode: every flip-flop takes its scan
-# input, and no chain crosses clocks, so the crossing bounds of functional mode are not needed.
+# crossings between clk_core and hclk
+# The scan flip-flops' D pins keep their hold checks in shift mode, so the functional
+# crossings are timed there too; they keep the bound of functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# the clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+# the clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

@@ -1,6 +1,6 @@
 source flow/lib.tcl
 source flow/clocked_sdc.tcl
-open_stage route
+open_stage eco
 set ::clock_tree_built 1
 read_mode_sdc $func_sdc
 

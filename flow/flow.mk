@@ -15,7 +15,7 @@ define run_stage
 	$(OPENROAD_RUN) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan pdn place-global place cts route-global route final sources drop check-straps check-floorplan flow-clean FORCE
+.PHONY: tech synth floorplan pdn place-global place cts route-global route eco final sources drop check-straps check-floorplan flow-clean FORCE
 FORCE:
 
 tech: $(TECH_LEF)
@@ -27,6 +27,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route-global: $(FLOW_DIR)/route_global.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
 
 # seven-layer technology
@@ -109,9 +110,17 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,flow/route.tcl,route)
 	grep "DRT-0199" $(FLOW_DIR)/route.log | tail -1
 
+# ECO on the routed database: the last slew and hold misses on extracted wires
+$(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_stage,flow/eco.tcl,eco)
+	grep "^eco\|DRT-0199" $(FLOW_DIR)/eco.log | tail -4
+
 # final database, DEF, netlist, SPEF and GDS
-$(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/route.odb
-	@$(STAMP) $@ flow/finish.tcl flow/stream_gds.py flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
+$(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/eco.odb
+	@$(STAMP) $@ flow/finish.tcl flow/stream_gds.py flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/eco.stamp
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,flow/finish.tcl,final)
@@ -200,7 +209,7 @@ views: $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/gunsan_ogd.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/gunsan_ogd.v
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEW_DIR)/func_no_drivers.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
 	        > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done

@@ -4,7 +4,8 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
 define_corners $corner
-foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+set typical_libs [concat [corner_libs LVT TT] [corner_libs SLVT TT] $macro_libs]
+foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
     read_liberty -corner $corner $lib
 }
 read_db $build_dir/final.odb

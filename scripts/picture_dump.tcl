@@ -10,6 +10,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    # fill and taps cover every row once routed, and say nothing of the logic
+    continue
   } elseif {[$master isCore]} {
     set kind cell
   } else {
