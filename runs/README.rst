@@ -19,6 +19,9 @@ global route with repair          route_global  +3.9    0         +5.0    0     
 first detailed route              route         -       -         -       0         0          -         ``routing.rst`` (DPL-0050)
 detailed route, fillers fixed     final         -16.4   -303.9    -9.0    0         0          -         ``first_signoff.rst``
 first whole sign-off, dff9ef3     signoff       -21.8   -482.7    -2.8    -         0          11,202    ``first_signoff.rst``
+clock tree, repeater SRAM taps    cts           +10.1   0         +7.6    -         -          -         ``second_signoff.rst``
+global route, d0c08e7             route_global  +14.2   0         +9.4    0         -          -         ``second_signoff.rst``
+second whole sign-off, d0c08e7    signoff       +0.3    0         -6.4    -         0          11,477    ``second_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
@@ -28,4 +31,5 @@ detailed route reached zero router violations after 31.5 minutes but stopped in 
 database was written. Its re-run with the SLVT fillers in the filler list reached zero violations in 31.9
 minutes (6 threads); the ``final`` row is the flow's own report on the extracted SPEF in one session with
 both corners, and the sign-off row is ``signoff run`` on the same layout (setup at SS, hold is the worst
-functional hold; the shift-mode removal miss of 75 ps is in ``first_signoff.rst``).
+functional hold; the shift-mode removal miss of 75 ps is in ``first_signoff.rst``). In the second sign-off row the hold figure is the worst functional hold (FF); the
+shift-mode crossing misses of that run are in ``second_signoff.rst``.

@@ -215,8 +215,9 @@ set expected_ports [expr {[llength $stream_pins] + [llength $bus_pins] + 4 + 2 +
 verdict port_count [expr {$port_count == $expected_ports}] "$port_count ports, $expected_ports expected"
 
 # scan chains
+# scan_en reaches thousands of flip-flops through a long chain of repair buffers
 proc clock_port {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1024 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
