@@ -9,4 +9,5 @@ open_stage route
 # the detailed router then routed every net again (1,097,074 violations at 30% of its
 # first pass, 19 GB) and was stopped. The repairs come back once the changed nets can
 # be routed alone (runs/second_signoff.rst).
+puts "eco: routed database carried forward unchanged"
 save_stage eco
