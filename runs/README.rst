@@ -22,6 +22,8 @@ first whole sign-off, dff9ef3     signoff       -21.8   -482.7    -2.8    -     
 clock tree, repeater SRAM taps    cts           +10.1   0         +7.6    -         -          -         ``second_signoff.rst``
 global route, d0c08e7             route_global  +14.2   0         +9.4    0         -          -         ``second_signoff.rst``
 second whole sign-off, d0c08e7    signoff       +0.3    0         -6.4    -         0          11,477    ``second_signoff.rst``
+global route, 69c825c             route_global  +13.1   0         +10.0   0         -          -         ``third_signoff.rst``
+third whole sign-off, 69c825c     signoff       -26.2   -188.8    -24.8   -         0          11,856    ``third_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
@@ -32,4 +34,4 @@ database was written. Its re-run with the SLVT fillers in the filler list reache
 minutes (6 threads); the ``final`` row is the flow's own report on the extracted SPEF in one session with
 both corners, and the sign-off row is ``signoff run`` on the same layout (setup at SS, hold is the worst
 functional hold; the shift-mode removal miss of 75 ps is in ``first_signoff.rst``). In the second sign-off row the hold figure is the worst functional hold (FF); the
-shift-mode crossing misses of that run are in ``second_signoff.rst``.
+shift-mode crossing misses of that run are in ``second_signoff.rst``. In the third sign-off row hold is the worst of SS, TT and FF.
