@@ -262,8 +262,9 @@ Floorplan
 The outline follows from the synthesized netlist at 52% utilization, where utilization is (standard cells +
 macros) / core with the standard cells counted on that netlist, at 1.6 to 1 with the long edge south. The
 flow computes it in ``flow/floorplan.tcl``, rounding the width to the placement grid and the height to whole
-row pairs. With 9,364 um2 of cells and 23,789 um2 of SRAM the core is 319.68 x 200.88 um (51.6%), inside a
-2.16 um margin, and the die is 324.00 x 205.20 um.
+row pairs. With the frozen RTL's 9,558 um2 of cells (equal registers of different instances kept apart) and
+23,789 um2 of SRAM the core is 320.54 x 200.88 um (51.8%), inside a 2.16 um margin, and the die is
+324.86 x 205.20 um, 66,662 um2.
 
 =================================  ===========================================================================
 Region                             Contents
