@@ -73,6 +73,6 @@ the east group are the longest, and the next attempt is a tap from the east half
 branch of its own for the east SRAM group. The scan-shift, floorplan and strap checks of this list ran after
 the record was written and are in the make log of the run.
 
-``make views`` was run on the second run's layout (``build/views``: GDS, LEF abstract, Liberty at slow,
-typical and fast, one session each, netlist, SPEF and both SDCs); it was not repeated on this layout.
-
+``make views`` ran on this layout after the run and on the second one before it. Each time it wrote
+``build/views``: the GDS, the LEF abstract, Liberty at slow, typical and fast (one session each), the
+netlist, SPEF and the SDC of both modes.

@@ -74,7 +74,7 @@ Open, each in `signoff/pending` with its figure:
   `signoff run --only crossings` on that layout passes.
 - Weaknesses seen and not yet answered: repair built a chain of over 32 BUFx24 buffers on `scan_en`; the port
   register balance moves registers to nets up to 60 um away, which is where the clock slew misses come from.
-  The hand-off views (`make views`) were written from the second layout.
+  `make views` wrote every hand-off view from the third layout (`build/views`).
 
 ## Using the repository
 
