@@ -5,7 +5,17 @@ read_timing_libs
 read_verilog $synth_netlist
 link_design $design_top
 
-# outline from the synthesized netlist at 52% utilization, 1.6:1, long edge south
+# Frozen outline
+# The core and die were set at RTL freeze from that netlist's area (9,557.6 um2 of cells
+# and 23,788.6 um2 of SRAM at 52%, 1.6:1, long edge south; doc/spec.rst, Floorplan), and
+# stay fixed from then on. The width is on the site and M5 grids and the height on the
+# rows and the M4 grid, so that SRAMs flush with the north edge have their pins on track.
+# The utilization that the present netlist reaches in them is reported.
+set core_width 320.544
+set core_height 200.88
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -17,19 +27,8 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
-    set cell_area $::env(FLOORPLAN_CELL_AREA)
-}
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-# Width on the site and M5 grids, height on the rows and the M4 grid, so that SRAMs
-# flush with the north edge have their pins on track.
-set core_width [expr {ceil(sqrt($core_area * 1.6) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_width / 1.6 / 2.16) * 2.16}]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-          $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height \
           [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \

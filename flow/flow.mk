@@ -55,9 +55,9 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp $(FLOW_LIB_DIR)/.unpacked
 	    || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
 	grep -A2 "Chip area" $(FLOW_DIR)/synth_stat.txt
 
-# floorplan, from the netlist's content
+# floorplan: the frozen outline, with the netlist placed in it
 $(FLOW_DIR)/floorplan.stamp: FORCE $(FLOW_DIR)/synth.v $(TECH_LEF)
-	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_LIBRARY) $(FLOW_DIR)/synth.v $(TECH_LEF) -text "$(FLOORPLAN_CELL_AREA)"
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_LIBRARY) $(FLOW_DIR)/synth.v $(TECH_LEF)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,floorplan)

@@ -132,19 +132,19 @@ module ogd_egress #(
   assign output_free = !m_axis_tvalid || m_axis_tready;
 
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
-      if (output_free) begin
-        m_axis_tdata <= skid_data;
-      end
-    end else if (next_valid) begin
-      if (output_free) begin
-        m_axis_tdata <= next_data;
-      end else begin
-        skid_data <= next_data;
-        skid_last <= next_last;
-        skid_id <= next_id;
-        skid_user <= next_user;
-      end
+    if (output_free && (skid_valid || next_valid)) begin
+      m_axis_tdata <= skid_valid ? skid_data : next_data;
+    end
+  end
+
+  // The skid entry loads each beat offered while it is empty: its content counts only once
+  // skid_valid rises, so its enable does not wait for m_axis_tready.
+  always_ff @(posedge clk) begin
+    if (!skid_valid && next_valid) begin
+      skid_data <= next_data;
+      skid_last <= next_last;
+      skid_id <= next_id;
+      skid_user <= next_user;
     end
   end
 
