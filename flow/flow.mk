@@ -72,7 +72,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
 
 # global placement with the scan chains
 $(FLOW_DIR)/place_global.stamp: FORCE $(FLOW_DIR)/pdn.odb
-	@$(STAMP) $@ flow/place_global.tcl flow/scan.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/pdn.stamp
+	@$(STAMP) $@ flow/place_global.tcl flow/scan.tcl flow/fanout_tree.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/pdn.stamp
 
 $(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.stamp
 	$(call run_stage,flow/place_global.tcl,place_global)
