@@ -13,7 +13,9 @@ namespace eval port_balance {
     variable buffer_master BUFx4_ASAP7_75t_L
     variable buffer_ps 18.0
     variable wire_ps_per_um 0.1
-    variable reach_um 60.0
+    # A register moved to a net up to 60 um away made that net's slew 65 ps (limit 60);
+    # within 25 um the stub stays short.
+    variable reach_um 25.0
     # registers that one pass may add to a net, so that the net's own arrival holds
     variable net_additions 2
     variable late_derate 1.05

@@ -1,5 +1,6 @@
 source flow/lib.tcl
 source flow/clocked_sdc.tcl
+source flow/scan.tcl
 open_stage place
 
 read_flow_sdc
@@ -16,6 +17,21 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Clock gates at the strength of a tree buffer
+# The RTL instantiates ICGx1, whose output slew behind a 10 fF branch reached 126 ps at
+# the slow corner on the routed layout; its gated registers then came 70 ps after their
+# ungated neighbours, and the short scan paths between them missed hold. Each gate is
+# sized up to ICGx4 (same pins and function) before the tree is built around it.
+set icg_strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set icg_sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $icg_strong
+        incr icg_sized
+    }
+}
+puts "cts: $icg_sized clock gates sized from ICGx1 to ICGx4"
+
 # clock trees, clk_core and hclk from their ports
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -24,6 +40,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -apply_ndr none
 repair_clock_nets
 detailed_placement
+
+# scan chains in clock-leaf order
+restitch_by_clock_leaf 16 $sync_list
 write_db $build_dir/cts_tree.odb
 
 # port budgets follow the built tree
@@ -221,6 +240,8 @@ proc inside {lead} {
 }
 # An SRAM clocked too late moves its tap up the tree, one level at a time and measured,
 # until it leads its registers by at least 50 ps; each level is about one buffer earlier.
+# The walk may go up to the trunk: the east group's SRAMs sit furthest from the clock
+# root, and three levels had left slice 2's copies 17 and -12 ps ahead of their registers.
 proc parent_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -235,7 +256,7 @@ proc parent_net {net} {
 }
 dict for {name entry} $sram_buffers {
     lassign $entry index clock_name pin_x pin_y
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 8} {incr level} {
         if {[sram_lead $name] >= $aim_earliest} break
         set parent [parent_net [dict get $::sram_taps $index]]
         if {$parent eq ""} break

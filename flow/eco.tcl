@@ -1,13 +1,102 @@
 source flow/lib.tcl
-open_stage route
+source flow/clocked_sdc.tcl
+open_stage eco_in
+set ::clock_tree_built 1
+read_flow_sdc
 
-# ECO on the routed database
-# This stage carries the routed database forward unchanged for now. Its first version
-# repaired the last slew and hold misses on the extracted wires of route.odb (1 slew
-# buffer and 190 hold buffers on the second routed layout), destroyed the wires of the
-# 382 nets that they touched and routed them again after an incremental global route;
-# the detailed router then routed every net again (1,097,074 violations at 30% of its
-# first pass, 19 GB) and was stopped. The repairs come back once the changed nets can
-# be routed alone (runs/second_signoff.rst).
-puts "eco: routed database carried forward unchanged"
-save_stage eco
+# ECO, step 2: repair on the extracted parasitics of the routed layout
+# The misses left after detailed routing are repaired where sign-off sees them: hold by
+# buffers at the slow and fast corners, slew and capacitance by buffers and sizing, and
+# setup by sizing only. New and resized cells are legalized into the gaps that the fill
+# leaves while every other cell stays locked; only the nets of new, resized or moved
+# cells lose their wires, and they are routed again by an incremental global route and
+# the detailed router's incremental passes (step 3, flow/eco_route.tcl).
+read_spef -corner slow $build_dir/eco_before.spef
+read_spef -corner fast $build_dir/eco_before.spef
+
+set hold_margin 8
+set setup_margin 5
+set slew_margin 10
+set cap_margin 10
+
+proc figures {label} {
+    puts "eco $label:"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+figures before
+
+# masters and places before the ECO
+set before {}
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100 -max_utilization 85
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 85} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# unchanged cells are locked while the new and resized ones are legalized around them
+set changed {}
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]
+        && $inst ni $changed} {
+        lappend changed $inst
+        incr moved
+    }
+}
+
+# nets of new, resized or moved cells lose their wires
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+puts "eco: [llength $changed] cells added, resized or moved ($moved moved), [dict size $touched] nets to route again, $removed of them had wires"
+
+set out [open $build_dir/eco_nets.txt w]
+puts $out [join [dict keys $touched] \n]
+close $out
+figures repaired
+save_stage eco_placed

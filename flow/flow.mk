@@ -88,7 +88,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 
 # clock trees and repair
 $(FLOW_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ flow/cts.tcl flow/balance_ports.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
+	@$(STAMP) $@ flow/cts.tcl flow/balance_ports.tcl flow/scan.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,flow/cts.tcl,cts)
@@ -110,13 +110,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,flow/route.tcl,route)
 	grep "DRT-0199" $(FLOW_DIR)/route.log | tail -1
 
-# ECO on the routed database: the last slew and hold misses on extracted wires
+# ECO on the routed database: the last misses, repaired on its extracted wires
+ECO_FILES = flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/nets_of_pins.tcl
+
 $(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/route.odb
-	@$(STAMP) $@ flow/eco.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
+	@$(STAMP) $@ $(ECO_FILES) flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-	$(call run_stage,flow/eco.tcl,eco)
-	grep "^eco\|DRT-0199" $(FLOW_DIR)/eco.log | tail -4
+	$(FLOW_ENV) flow/eco.sh
 
 # final database, DEF, netlist, SPEF and GDS
 $(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/eco.odb

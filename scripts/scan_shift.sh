@@ -129,7 +129,7 @@ done
 yosys -q -l "$out/cells.log" -p "$liberty write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
   || fail "no cell models, see $out/cells.log"
 
-models="tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_128x64.sv"
+models="tb/models/ICGx1_ASAP7_75t_L.sv tb/models/ICGx4_ASAP7_75t_L.sv tb/models/fakeram7_256x256.sv tb/models/fakeram7_128x64.sv"
 for master in $(grep -o '^ *[A-Za-z0-9_]*_ASAP7_75t_S*L ' "$out/netlist.v" | sort -u); do
   grep -q "^module $master(" "$out/cells.v" || [ -f "tb/models/$master.sv" ] \
     || fail "no model for $master"

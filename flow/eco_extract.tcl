@@ -1,0 +1,9 @@
+source flow/lib.tcl
+open_stage route
+
+# ECO, step 1: the routed database with its nets named apart from instances, saved
+# before extraction (which drops the router's patches), and the extracted parasitics
+# that the repair reads
+puts "eco: [rename_nets_apart] nets renamed apart from instances"
+save_stage eco_in
+extract_routed $build_dir/eco_before.spef
