@@ -1,6 +1,7 @@
 source flow/lib.tcl
 source flow/clocked_sdc.tcl
 source flow/scan.tcl
+source flow/scan_restitch.tcl
 open_stage place
 
 read_flow_sdc

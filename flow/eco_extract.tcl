@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/extract.tcl
 open_stage route
 
 # ECO, step 1: the routed database with its nets named apart from instances, saved

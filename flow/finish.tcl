@@ -1,4 +1,5 @@
 source flow/lib.tcl
+source flow/extract.tcl
 source flow/clocked_sdc.tcl
 open_stage eco
 set ::clock_tree_built 1

@@ -88,7 +88,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 
 # clock trees and repair
 $(FLOW_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ flow/cts.tcl flow/balance_ports.tcl flow/scan.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
+	@$(STAMP) $@ flow/cts.tcl flow/balance_ports.tcl flow/scan.tcl flow/scan_restitch.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/place.stamp
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,flow/cts.tcl,cts)
@@ -111,7 +111,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	grep "DRT-0199" $(FLOW_DIR)/route.log | tail -1
 
 # ECO on the routed database: the last misses, repaired on its extracted wires
-ECO_FILES = flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/nets_of_pins.tcl
+ECO_FILES = flow/eco.sh flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/nets_of_pins.tcl
 
 $(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(ECO_FILES) flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
@@ -121,7 +121,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 
 # final database, DEF, netlist, SPEF and GDS
 $(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/eco.odb
-	@$(STAMP) $@ flow/finish.tcl flow/stream_gds.py flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/eco.stamp
+	@$(STAMP) $@ flow/finish.tcl flow/extract.tcl flow/stream_gds.py flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/eco.stamp
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,flow/finish.tcl,final)
