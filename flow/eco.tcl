@@ -1,18 +1,32 @@
 source flow/lib.tcl
 source flow/clocked_sdc.tcl
-open_stage eco_in
+
+# the three corners that sign-off times
+define_corners slow typical fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat [corner_libs LVT TT] [corner_libs SLVT TT] $macro_libs] {
+    read_liberty -corner typical $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/eco_in.odb
+set_parasitics
 set ::clock_tree_built 1
 read_flow_sdc
 
 # ECO, step 2: repair on the extracted parasitics of the routed layout
-# The misses left after detailed routing are repaired where sign-off sees them: hold by
-# buffers at the slow and fast corners, slew and capacitance by buffers and sizing, and
-# setup by sizing only. New and resized cells are legalized into the gaps that the fill
+# The misses left after detailed routing are repaired where sign-off sees them: hold
+# by buffers at the slow, typical and fast corners, slew and capacitance by buffers
+# and sizing, and setup by sizing only. New and resized cells are legalized into the gaps that the fill
 # leaves while every other cell stays locked; only the nets of new, resized or moved
 # cells lose their wires, and they are routed again by an incremental global route and
 # the detailed router's incremental passes (step 3, flow/eco_route.tcl).
-read_spef -corner slow $build_dir/eco_before.spef
-read_spef -corner fast $build_dir/eco_before.spef
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $build_dir/eco_before.spef
+}
 
 set hold_margin 8
 set setup_margin 5
