@@ -43,6 +43,16 @@ proc figures {label} {
 }
 figures before
 
+# a round with nothing to repair ends the stage
+set misses [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
+                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {!$misses} {
+    puts "eco: nothing to repair"
+    set done [open $build_dir/eco_clean w]
+    close $done
+    exit
+}
+
 # masters and places before the ECO
 set before {}
 foreach inst [[block] getInsts] {
