@@ -255,15 +255,30 @@ proc parent_net {net} {
     }
     return ""
 }
-dict for {name entry} $sram_buffers {
-    lassign $entry index clock_name pin_x pin_y
-    for {set level 0} {$level < 8} {incr level} {
-        if {[sram_lead $name] >= $aim_earliest} break
+# A level that leads less than the one below it is not kept: the walk ends on the best.
+proc walk_up {name} {
+    lassign [dict get $::sram_buffers $name] index clock_name pin_x pin_y
+    set best_lead [sram_lead $name]
+    set best_net [dict get $::sram_taps $index]
+    for {set level 1} {$level <= 8 && $best_lead < $::aim_earliest} {incr level} {
         set parent [parent_net [dict get $::sram_taps $index]]
         if {$parent eq ""} break
         chain_sram_clock $index $parent $pin_x $pin_y
         estimate_parasitics -placement
+        set lead [sram_lead $name]
+        puts [format "sram tap: %s up %d to %s, %.1f ps ahead" $name $level [$parent getName] $lead]
+        if {$lead > $best_lead} {
+            set best_lead $lead
+            set best_net $parent
+        }
     }
+    if {[dict get $::sram_taps $index] ne $best_net} {
+        chain_sram_clock $index $best_net $pin_x $pin_y
+        estimate_parasitics -placement
+    }
+}
+dict for {name entry} $sram_buffers {
+    walk_up $name
 }
 # An SRAM that leads by more than 70 ps gets delay buffers ahead of its own buffer, one at
 # a time, where each drives only the next buffer's input; one that takes it below the
@@ -315,6 +330,18 @@ estimate_parasitics -placement
 trim_sram_clocks
 detailed_placement
 estimate_parasitics -placement
+# legalization moves the repeaters by a few um, so a late SRAM walks up once more
+set walked 0
+dict for {name entry} $sram_buffers {
+    if {[sram_lead $name] < $aim_earliest} {
+        walk_up $name
+        incr walked
+    }
+}
+if {$walked} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 dict for {name entry} $sram_buffers {
     puts [format "sram clock: %s %.1f ps ahead of its launching registers" $name [sram_lead $name]]
 }
