@@ -259,12 +259,13 @@ Clock period at SS                      1,000 ps - 30 ps uncertainty - 5 % derat
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist at 52% utilization, where utilization is (standard cells +
-macros) / core with the standard cells counted on that netlist, at 1.6 to 1 with the long edge south. The
-flow computes it in ``flow/floorplan.tcl``, rounding the width to the placement grid and the height to whole
-row pairs. With the frozen RTL's 9,558 um2 of cells (equal registers of different instances kept apart) and
-23,789 um2 of SRAM the core is 320.54 x 200.88 um (51.8%), inside a 2.16 um margin, and the die is
-324.86 x 205.20 um, 66,662 um2.
+The outline was set at RTL freeze from the synthesized netlist at 52% utilization, where utilization is
+(standard cells + macros) / core with the standard cells counted on that netlist, at 1.6 to 1 with the long
+edge south, the width rounded to the placement grid and the height to whole row pairs. With the frozen RTL's
+9,558 um2 of cells (equal registers of different instances kept apart) and 23,789 um2 of SRAM the core is
+320.544 x 200.88 um (51.8%), inside a 2.16 um margin, and the die is 324.864 x 205.2 um, 66,662 um2. These
+numbers stand in ``flow/floorplan.tcl`` as given, so later changes to the netlist do not move the outline, and
+the stage reports the utilization that the present netlist reaches in them.
 
 =================================  ===========================================================================
 Region                             Contents
@@ -295,10 +296,10 @@ Clocking and reset
 ------------------
 
 ``clk_core`` clocks everything but the AHB registers and the ``hclk`` side of the crossings. ``hclk`` is
-asynchronous to it. The SRAM clocks are never gated. Clock gates (ICGx1, test enable on ``test_mode``) gate
-each walker, the bitmap writer, each way of each slice's cache, the egress FIFO, the register file, the
-transfer bank and the core settings, and are forced
-open while their domain is in reset. All registers use synchronous reset. The ``clk_core`` reset is asserted
+asynchronous to it. The SRAM clocks are never gated. Clock gates (ICGx1 in the RTL, sized to ICGx4 by the
+clock tree stage, test enable on ``test_mode``) gate each walker, the bitmap writer, each way of each slice's
+cache, the egress FIFO, the register file, the transfer bank and the core settings, and are forced open while
+their domain is in reset. All registers use synchronous reset. The ``clk_core`` reset is asserted
 asynchronously by the reset synchroniser and released two edges after ``rst_core_n`` rises. ``hresetn`` is
 used directly as the synchronous reset of the ``hclk`` registers.
 

@@ -38,12 +38,14 @@ foreach {check list} [list max $::env(CORR_SETUP) min $::env(CORR_HOLD)] {
         if {$path eq ""} {
             error "no $check path to $end"
         }
+        # the path end is read before any other query, which may free it
+        set slack [get_property $path slack]
         set start [get_full_name [get_property $path startpoint]]
         set launch [clock_pin $start]
         set capture [clock_pin $end]
         set launch_at [expr {$launch eq "" ? 0.0 : [get_property $launch arrival_max_rise]}]
         set capture_at [expr {$capture eq "" ? 0.0 : [get_property $capture [expr {$check eq "max" ? "arrival_min_rise" : "arrival_max_rise"}]]}]
-        puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $check $end $start [get_property $path slack] $launch_at $capture_at]
+        puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $check $end $start $slack $launch_at $capture_at]
     }
 }
 close $out
