@@ -28,6 +28,11 @@ module gunsan_ogd_tb;
   localparam longint STEADY_SINE = 16962;
   localparam longint STEADY_SHIFT = 2 * 65536;
 
+  // rst_core_n in consecutive cycles of a ray cast, counted from the last ingress beat of the frame. The first ray
+  // beat has left by then, and the span is longer than one ray of a walker in the wall frame.
+  localparam int RAY_RESET_FROM = 104;
+  localparam int RAY_RESETS = 16;
+
   // hclk cycles from the end of a COMMIT data phase to the tuser beat that is meant to load the set
   localparam int COMMIT_MARGIN = 5;
   // FRAME and the clk_core flags of STATUS lag by up to six hclk cycles
@@ -1246,6 +1251,36 @@ module gunsan_ogd_tb;
     hclk_idle(STATUS_LAG);
     ahb_expect(REG_FRAME, 32'h0, 32'hffffffff, "FRAME after the clk_core reset");
     expect_status(32'h0, CORE_FLAGS, "STATUS after the new frame 0");
+    wait_packets(1);
+    resets_in_rays();
+  endtask
+
+  // clk_core reset in each cycle of a ray
+  task resets_in_rays;
+    int wall;
+    int entry;
+    int j;
+    wall = frame_count;
+    load_scenario("wall");
+    watchdog_cycles = cycle + (RAY_RESETS + 1) * 10000 + 20000;
+    for (j = 0; j <= RAY_RESETS; j++) begin
+      plan_frame(wall, wall, entry);
+      write_set(wall, frames_started, CLEAR_PREV);
+      commit();
+      hclk_idle(COMMIT_MARGIN);
+      plan_go[entry] = 1'b1;
+      wait_beat(entry + 1, 0);
+      if (j < RAY_RESETS) begin
+        phase = $sformatf("the clk_core reset %0d cycles after the last beat", RAY_RESET_FROM + j);
+        core_cycles(RAY_RESET_FROM + j);
+        if (rays_done != frames_started - 1 || ray_beat == 0)
+          report_error($sformatf("expected an open ray packet of frame %0d at the reset, %0d done and %0d beats",
+                                 frames_started - 1, rays_done, ray_beat));
+        core_reset(16);
+        wait_core_running();
+        wait_commit_idle();
+      end
+    end
     wait_packets(1);
   endtask
 
