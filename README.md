@@ -104,7 +104,7 @@ model), `make sram-power-fixture` (renews the SRAM rows kept for the power fault
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, testbench, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench; `tb/models/` behavioural models of the SRAMs and the ICG cell; `tb/scan/` scan shift bench |
 | `model/` | reference model, vector generator, model self-test |
