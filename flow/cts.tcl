@@ -246,29 +246,41 @@ proc inside {lead} {
 proc parent_net {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            set input [[$iterm getInst] findITerm A]
+            set driver [$iterm getInst]
+            set input [$driver findITerm A]
             if {$input ne "NULL" && [$input getNet] ne "NULL"
-                && [string match "clknet_*" [[$input getNet] getName]]} {
+                && [string match "BUF*" [[$driver getMaster] getName]]} {
                 return [$input getNet]
             }
         }
     }
     return ""
 }
-# A level that leads less than the one below it is not kept: the walk ends on the best.
+# The walk ends on the level nearest the aim, so a level that leads less than the one
+# below it, or far more than the aim, is not kept.
+proc aim_error {lead} {
+    if {$lead < $::aim_earliest} {
+        return [expr {$::aim_earliest - $lead}]
+    }
+    if {$lead > $::aim_latest} {
+        return [expr {$lead - $::aim_latest}]
+    }
+    return 0.0
+}
 proc walk_up {name} {
     lassign [dict get $::sram_buffers $name] index clock_name pin_x pin_y
-    set best_lead [sram_lead $name]
+    set lead [sram_lead $name]
+    set best_error [aim_error $lead]
     set best_net [dict get $::sram_taps $index]
-    for {set level 1} {$level <= 8 && $best_lead < $::aim_earliest} {incr level} {
+    for {set level 1} {$level <= 10 && $lead < $::aim_earliest} {incr level} {
         set parent [parent_net [dict get $::sram_taps $index]]
         if {$parent eq ""} break
         chain_sram_clock $index $parent $pin_x $pin_y
         estimate_parasitics -placement
         set lead [sram_lead $name]
         puts [format "sram tap: %s up %d to %s, %.1f ps ahead" $name $level [$parent getName] $lead]
-        if {$lead > $best_lead} {
-            set best_lead $lead
+        if {[aim_error $lead] < $best_error} {
+            set best_error [aim_error $lead]
             set best_net $parent
         }
     }
@@ -333,12 +345,21 @@ estimate_parasitics -placement
 # legalization moves the repeaters by a few um, so a late SRAM walks up once more
 set walked 0
 dict for {name entry} $sram_buffers {
-    if {[sram_lead $name] < $aim_earliest} {
+    if {[sram_lead $name] >= $aim_earliest} continue
+    set index [lindex $entry 0]
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    set driver [port_balance::driver [$input getNet]]
+    if {$driver ne "" && [string match sram_clock_delay_* [[$driver getInst] getName]]} {
+        remove_delay $index [$driver getInst]
+    } else {
         walk_up $name
-        incr walked
     }
+    incr walked
 }
 if {$walked} {
+    detailed_placement
+    estimate_parasitics -placement
+    trim_sram_clocks
     detailed_placement
     estimate_parasitics -placement
 }
