@@ -257,13 +257,15 @@ proc parent_net {net} {
     return ""
 }
 # The walk ends on the level nearest the aim, so a level that leads less than the one
-# below it, or far more than the aim, is not kept.
+# below it is not kept. A level that leads too much counts only beyond what the delay
+# trim below can take off (six buffers of about 15 ps), since an early SRAM can be
+# delayed but a late one cannot be made earlier.
 proc aim_error {lead} {
     if {$lead < $::aim_earliest} {
         return [expr {$::aim_earliest - $lead}]
     }
-    if {$lead > $::aim_latest} {
-        return [expr {$lead - $::aim_latest}]
+    if {$lead > $::aim_latest + 90.0} {
+        return [expr {$lead - $::aim_latest - 90.0}]
     }
     return 0.0
 }
