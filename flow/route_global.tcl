@@ -26,9 +26,10 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 80
 # Hold from ungated to gated registers reads 25 to 50 ps better here than on the
-# extracted wires (runs/fourth_signoff.rst), so hold is repaired with 20 ps of margin
-# and the ECO stage repairs what the extracted wires still show.
-if {[catch {repair_timing -hold -hold_margin 20 -max_utilization 80} message]} {
+# extracted wires (runs/fourth_signoff.rst). A 20 ps margin put 8,813 endpoints under
+# repair, so the margin stays at 10 ps and the ECO stage repairs what the extracted
+# wires still show.
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 80} message]} {
     puts "route: hold repair stopped: $message"
 }
 global_route -start_incremental
