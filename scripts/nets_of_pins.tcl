@@ -8,7 +8,9 @@ if {[file exists $::env(OUT)]} {
     set names [split [string trim [read $in]] \n]
     close $in
 }
-foreach pin $::env(PINS) {
+# the names keep their escapes (cache\[58\]_reg), so they are split on white space
+# rather than read as a Tcl list
+foreach pin [regexp -all -inline {\S+} $::env(PINS)] {
     set index [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
     if {$inst eq "NULL"} {
