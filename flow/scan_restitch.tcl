@@ -21,7 +21,9 @@ proc scan_inputs_reached {net} {
     return $found
 }
 
-# the load on a net that leads, directly or through buffers, to a port
+# The scan output's own load on the path from a net to its port: the port itself, or
+# the input of the buffer that drives the port. Buffers between them may also drive
+# functional loads, so only this last load ever moves to another flop.
 proc port_load {net port_name} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port_name} {
@@ -32,8 +34,15 @@ proc port_load {net port_name} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [port_load $output $port_name] ne ""} {
-            return $iterm
+        if {$output eq "NULL"} continue
+        foreach bterm [$output getBTerms] {
+            if {[$bterm getName] eq $port_name} {
+                return $iterm
+            }
+        }
+        set deeper [port_load $output $port_name]
+        if {$deeper ne ""} {
+            return $deeper
         }
     }
     return ""
