@@ -24,6 +24,15 @@ global route, d0c08e7             route_global  +14.2   0         +9.4    0     
 second whole sign-off, d0c08e7    signoff       +0.3    0         -6.4    -         0          11,477    ``second_signoff.rst``
 global route, 69c825c             route_global  +13.1   0         +10.0   0         -          -         ``third_signoff.rst``
 third whole sign-off, 69c825c     signoff       -26.2   -188.8    -24.8   -         0          11,856    ``third_signoff.rst``
+ECO on third layout, 2 rounds     eco           -2.4    -2.4      +8.0    -         0          -         ``fourth_signoff.rst``
+clock tree, walk kept last level  cts           -       -         -       -         -          -         ``fourth_signoff.rst`` (stopped)
+clock tree, walk to the port      cts           -       -         -       -         -          -         ``fourth_signoff.rst`` (stopped)
+clock tree, e200f18               cts           +8.8    0         +10.0   -         -          -         ``fourth_signoff.rst``
+global route, 20 ps hold margin   route_global  -       -         -       0         -          -         ``fourth_signoff.rst`` (stopped)
+global route, d8bf604             route_global  +14.3   0         +10.0   0         -          -         ``fourth_signoff.rst``
+detailed route, d8bf604           route         +19.7   0         -1.2    0         0          -         ``fourth_signoff.rst`` (extracted)
+ECO, 66ff09f, 1 round             eco           +19.7   0         +7.5    -         0          -         ``fourth_signoff.rst``
+fourth whole sign-off, 66ff09f    signoff       +19.7   0         +7.5    -         0          11,212    ``fourth_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
@@ -34,4 +43,6 @@ database was written. Its re-run with the SLVT fillers in the filler list reache
 minutes (6 threads); the ``final`` row is the flow's own report on the extracted SPEF in one session with
 both corners, and the sign-off row is ``signoff run`` on the same layout (setup at SS, hold is the worst
 functional hold; the shift-mode removal miss of 75 ps is in ``first_signoff.rst``). In the second sign-off row the hold figure is the worst functional hold (FF); the
-shift-mode crossing misses of that run are in ``second_signoff.rst``. In the third sign-off row hold is the worst of SS, TT and FF.
+shift-mode crossing misses of that run are in ``second_signoff.rst``. In the third sign-off row hold is the worst of SS, TT and FF. In the fourth sign-off row hold is the worst of SS, TT and FF (FF);
+that run fails on equivalence through a scan restitch fault, not on timing (``fourth_signoff.rst``). The ECO
+row on the third layout is the flow's own extracted figure after its second round.

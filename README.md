@@ -9,72 +9,76 @@ ASAP7 with routing on M1 to M7 only, at 1.0 GHz (`clk_core`) and 500 MHz (`hclk`
 
 ![layout](doc/images/layout.png)
 
-Routed database of the latest whole run, fill and taps left out: the grid SRAMs in two groups against the north
+Routed database of the fourth whole run (commit 66ff09f), fill and taps left out: the grid SRAMs in two groups against the north
 edge with the bank slices in their channels, the bitmap SRAM cluster, stream pins on the south edge and AHB,
 clock and scan pins on the north edge. Flip-flops are coloured by unit (blue: warp path, orange: ray path,
 purple: registers and crossings); gates, buffers and clock cells that flat synthesis and repair name freely are
 green with the stream path. Drawn by `scripts/picture_dump.tcl` and `scripts/picture.py`; the placement picture
 of the trial netlist is `doc/images/placement.png`.
 
-**The block is not signed off.** The last whole `signoff run` ends in SIGNOFF FAIL; every miss stands in
+**The block is not signed off.** The fourth whole `signoff run` ends in SIGNOFF FAIL. Timing, clocks, slew and
+capacitance pass at every corner in both modes; equivalence, the RTL comparison and the gate-level runs fail
+through a scan restitch fault that is fixed in the flow but not yet run through a layout. Every miss stands in
 `signoff/pending` with its figure, and the runs are recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 02fd6a0, the last commit that changed `rtl/`. After freeze an RTL change needs a
-reason from a report, a review or a failing test. From the frozen RTL's synthesized cell area (9,557.6 um2 with
+The RTL was frozen at commit 02fd6a0. After freeze an RTL change needs a reason from a report or a failing
+test. One such change followed: the egress skid entry loads independent of `m_axis_tready` (commit 30020d6),
+because the third sign-off run missed setup on the paths from that port into it; the port behaviour is
+unchanged, and bench, coverage and mutants ran again on it. From the frozen RTL's synthesized cell area (9,557.6 um2 with
 equal registers of different instances kept apart, `flow/synth.tcl`) and the twelve SRAMs (23,788.6 um2), the
 outline at 52% utilization and 1.6 : 1 with the long edge south is a core of 320.54 x 200.88 um (51.8%) and a
-die of 324.86 x 205.20 um, **66,662 um2** (`flow/floorplan.tcl` computes it from the netlist on every run).
+die of 324.86 x 205.20 um, **66,662 um2**. `flow/floorplan.tcl` holds these numbers as given and reports the
+utilization that the present netlist reaches in them (51.8% in the fourth run).
 
 ## Targets and results
 
-Figures of the third whole sign-off run (commit 69c825c, `runs/third_signoff.rst`) unless another run is named.
+Figures of the fourth whole sign-off run (commit 66ff09f, `runs/fourth_signoff.rst`) unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup -26.2 ps on 14 paths (m_axis_tready into the egress skid buffer); hold -24.8 ps on 31 scan-input paths; open | `signoff run`, slack |
-| clk_core, second run | same | setup +0.3 ps, hold -6.4 ps at FF on 3 paths | `runs/second_signoff.rst` |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +19.7 ps at SS; hold +23.7 ps (SS), +15.5 ps (TT), +7.5 ps (FF); met | `signoff run`, slack |
 | hclk | 500 MHz, asynchronous | met in both modes and all corners | `signoff run`, slack |
-| Port skew | 5% of the period (50 ps) on ASAP7 | passes at SS, TT and FF (23.6 ps, signoff figure port_skew_ns); 21.4 ps in the clock report | `signoff run`, clocks; `scripts/clock_report.tcl` |
-| Clock slew | 60 ps at TT | 65.0 ps on one clock pin of 14,600; open | `signoff run`, clocks |
-| SRAM clock offset | 40 to 80 ps ahead of the launching registers | 10 of 12 inside; slice 2's copies 17.5 and 0.1 ps; open | `scripts/clock_report.tcl` |
+| Port skew | 5% of the period (50 ps) on ASAP7 | passes at SS, TT and FF; 37.4 ps (clk_core) and 14.0 ps (hclk) from the mean in the clock report | `signoff run`, clocks; `scripts/clock_report.tcl` |
+| Clock slew | 60 ps at TT | passes | `signoff run`, clocks |
+| SRAM clock offset | 40 to 80 ps ahead of the launching registers | 8 of 12 inside (32.9 to 53.1 ps); best run the third, 10 of 12; open | `scripts/clock_report.tcl` |
 | Frame interval | 10,000 cycles at 3 degrees of yaw | 8,473 mean over six frames, 8,655 steady state (`bench_frame_cycles`) | bench `+test=workload` |
-| Instances | about 50,000 (estimate) | 69,406 cells after synthesis, 81,539 placed (fill and taps aside) | `signoff run`, size and placement |
+| Instances | about 50,000 (estimate) | 69,635 cells after synthesis | `signoff run`, size and placement |
 | Outline | 1.6 : 1 at 52% starting utilization | core 320.54 x 200.88 um at 51.8%; die 66,662 um2 | RTL freeze, below |
 | Layers | M1 to M7, nothing above | no shape on V7, M8, V8, M9 or V9 in the GDS | `scripts/gds_layers.py` |
 | Strap share | at most 20% of M6 and M7 tracks | M6 18.5%, M7 18.5% (every layer M1 to M7 reported) | `scripts/check_strap_share.tcl` |
 | Static drop | 2% per rail (14 mV) | 9.7 mV (1.39%), passes | `signoff run`, ir |
-| Power | SRAMs as the plan (R10) | 83.8 mW in all; grid SRAMs 6.02 to 6.03 mW, bitmap SRAMs 2.82 mW | `signoff run`, power; `scripts/sram_power.py` |
-| SLVT share | at most 25% of instances | 0.60% | `scripts/slvt_share.tcl` |
+| Power | SRAMs as the plan (R10) | 83.7 mW in all; grid SRAMs 6.02 to 6.03 mW, bitmap SRAMs 2.82 mW | `signoff run`, power; `scripts/sram_power.py` |
+| SLVT share | at most 25% of instances | 0.31% | `scripts/slvt_share.tcl` |
 | DRC, LVS, routing | clean | drc, lvs, routing pass; 0 router violations | `signoff run` |
-| Equivalence | final netlist against synthesis and RTL | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | `signoff run` |
+| Equivalence | final netlist against synthesis and RTL | fails: 14 registers and 4 SRAM inputs (scan restitch fault, fixed in 5723b0c, not rerun); the third run passed equiv, rtl and gatesim | `signoff run` |
 
 The flow and bench figures rest on the typical-only fakeram views, which the SDC derates by 10%.
 
 ## Status
 
-Closed: specification, interface document and design review; reference model and vectors; the RTL of every unit,
-frozen; the self-checking bench (twelve runs); mutants (27 of 30 over all modules, 18 of 20 in control logic);
-coverage (100% of lines, 99.5% of branches, in CI); the seven-layer technology; constraints for both modes;
-floorplan, power grid, placement with sixteen scan chains, clock trees, routing to GDS and the whole sign-off run
-in both modes; the project's checks (utilization and floorplan, SLVT share, strap share on M1 to M7, GDS layers,
-clock report, SRAM power, scan shift), each with a fault that it catches; `make signoff` and `make views`.
+Closed: specification, interface document and design review; reference model and vectors; the RTL of every unit;
+the self-checking testbench (twelve runs, `doc/bench.rst`); mutants (27 of 30 over all modules, 19 of 20 in
+control logic, each survivor named in `doc/bench.rst`); coverage (100% of lines, 99.5% of branches, in CI); the
+seven-layer technology; constraints for both modes; floorplan on the frozen outline, power grid, placement with
+sixteen scan chains, planned `scan_en` and `test_mode` trees, clock trees, routing to GDS and the whole
+sign-off run in both modes; timing, clock slew, port skew and capacitance at every corner (fourth run); the
+ECO stage on the routed database (`flow/eco.sh`), which repairs on the extracted wires and reroutes only the
+changed nets; the project's checks, each with a fault that it catches; `make signoff` and `make views`.
 
 Open, each in `signoff/pending` with its figure:
 
-- Timing at SS: setup -26.2 ps and hold -24.8 ps in the third run. Both were met at global route with margin
-  (+13.1 ps and +10.0 ps) and were lost in detailed routing. The scripted ECO stage (`flow/eco.tcl`) that
-  repairs them on the routed wires put in 190 hold buffers on the second layout. The detailed router then
-  routed every net again, so the stage was stopped, and it now carries the database forward unchanged.
-- One clock pin at 65 ps of slew (limit 60), and one logic output at 23.4 fF (limit 23.04).
-- SRAM clock offsets: slice 2's two copies are late after three tap designs. The fault for the clock report
-  (`sram_clock_late`) cannot catch anything until the clean layout passes, so `faults` fails.
-- The crossing entry named a register that the third netlist no longer merges. It was fixed after the run, and
-  `signoff run --only crossings` on that layout passes.
-- Weaknesses seen and not yet answered: repair built a chain of over 32 BUFx24 buffers on `scan_en`; the port
-  register balance moves registers to nets up to 60 um away, which is where the clock slew misses come from.
-  `make views` wrote every hand-off view from the third layout (`build/views`).
+- Equivalence, the RTL comparison and the gate-level runs fail in the fourth run: the scan restitch after the
+  clock tree moved a repair buffer that fed both a chain's `scan_out` and functional logic. The restitch is
+  fixed in commit 5723b0c and has not been through a layout yet.
+- SRAM clock offsets: 8 of 12 inside 40 to 80 ps in the fourth run (10 of 12 in the third), after four tap
+  designs. Taps walked high up the trunk read 15 to 20 ps later once routed than at placement.
+- Global route still reads the clock tree slower than the extracted layout (ungated trunk about 56 ps at SS on
+  the third layout), so its slack does not predict the extracted slack within 10 ps; the ECO stage repairs the
+  rest on the extracted wires (`runs/fourth_signoff.rst`).
+- Survivor 97 of the mutants (`ogd_warp_addr.sv:280`) is not killed; `doc/bench.rst` gives the reason.
+  `make views` last ran on the third layout.
 
 ## Using the repository
 
