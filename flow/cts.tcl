@@ -104,8 +104,14 @@ estimate_parasitics -placement
 # An SRAM still clocked too late then moves its tap up the tree, and one clocked too early
 # gets delay buffers beside its clock pin.
 set sram_lead_ps {40.0 80.0}
-# the taps aim 10 ps inside the window, since routed wires move the arrivals by as much
-set sram_aim_ps {50.0 70.0}
+# The taps aim 25 ps above the window's floor and 5 ps below its ceiling, at the placement
+# estimate. In the fourth whole run (runs/fourth_signoff.rst) every one of the 12 SRAMs led
+# its registers by 13 to 22 ps less once routed and extracted than at this estimate (51.0 to
+# 69.1 ps here, 32.9 to 53.1 ps routed): the estimate gives clock wires about 0.165 fF/um
+# and the extraction about 0.11, and the register tree holds far more clock wire than an
+# SRAM's repeater chain, so the registers gain more once routed. An aim of 65 to 85 ps
+# centres the routed leads at about 48 to 68 ps.
+set sram_aim_ps {65.0 85.0}
 set stage_ps 20.0
 set repeater_um 40.0
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -240,7 +246,7 @@ proc inside {lead} {
     return [expr {$lead >= $::earliest && $lead <= $::latest}]
 }
 # An SRAM clocked too late moves its tap up the tree, one level at a time and measured,
-# until it leads its registers by at least 50 ps; each level is about one buffer earlier.
+# until it leads its registers by the aim's floor; each level is about one buffer earlier.
 # The walk may go up to the trunk: the east group's SRAMs sit furthest from the clock
 # root, and three levels had left slice 2's copies 17 and -12 ps ahead of their registers.
 proc parent_net {net} {
@@ -294,7 +300,7 @@ proc walk_up {name} {
 dict for {name entry} $sram_buffers {
     walk_up $name
 }
-# An SRAM that leads by more than 70 ps gets delay buffers ahead of its own buffer, one at
+# An SRAM that leads by more than the aim's ceiling gets delay buffers ahead of its own buffer, one at
 # a time, where each drives only the next buffer's input; one that takes it below the
 # window is taken out again. The same trim runs once more after legalization.
 set delay_index 0

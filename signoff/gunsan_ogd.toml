@@ -119,6 +119,6 @@ says = "sram_power: FAIL"
 [[fault]]
 name = "sram_clock_late"
 build = "env FAULT_DB=build/flow/final.odb openroad -exit -no_init tests/faults/clock_sram_late.tcl"
-command = "env CLOCK_DB=build/flow/final.odb openroad -exit -no_init scripts/clock_report.tcl"
+command = "env CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final.spef openroad -exit -no_init scripts/clock_report.tcl"
 says = "clock_report: FAIL"
-needs = ["build/flow/final.odb"]
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
