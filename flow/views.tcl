@@ -27,6 +27,14 @@ write_spef $views/${design_top}_$corner.spef
 read_spef $views/${design_top}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
 
+# The model's arcs count from the clock ports and the port budgets from the mean
+# clock arrival at the registers, so that arrival is handed over with each model.
+set arrival [open $views/${design_top}_$corner.arrival w]
+foreach clock [all_clocks] {
+    puts $arrival [format "%s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $arrival
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
 }
