@@ -161,7 +161,8 @@ flow-clean:
 # whole sign-off: the flow to GDS, the signoff command, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 6
-PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-floorplan-final check-straps-final xcheck
+PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-floorplan-final check-straps-final xcheck \
+    views-check integration-sta
 .PHONY: signoff signoff-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
 
 signoff: final sources
@@ -219,3 +220,10 @@ views: $(FLOW_DIR)/final.gds
 	        > $(VIEW_DIR)/views_$$mode.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	ls $(VIEW_DIR)
+
+# the views against each other and the design, and the timing model against the port budgets
+views-check: views
+	$(PYTHON_EXE) scripts/check_views.py $(VIEW_DIR)
+
+integration-sta: views
+	INTEGRATION_VIEWS=$(VIEW_DIR) sta -no_init -no_splash -exit scripts/integration_sta.tcl

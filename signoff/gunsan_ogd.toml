@@ -122,3 +122,17 @@ build = "env FAULT_DB=build/flow/final.odb openroad -exit -no_init tests/faults/
 command = "env CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final.spef openroad -exit -no_init scripts/clock_report.tcl"
 says = "clock_report: FAIL"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "lef_above_m7"
+build = "python3 tests/faults/lef_m8.py build/views/gunsan_ogd.lef"
+command = "python3 scripts/check_views.py build/views"
+says = "check_views: FAIL layers: M8"
+needs = ["build/views/gunsan_ogd.lef", "build/views/gunsan_ogd.v", "build/views/gunsan_ogd_slow.lib", "build/views/gunsan_ogd_typical.lib", "build/views/gunsan_ogd_fast.lib"]
+
+[[fault]]
+name = "model_output_late"
+build = "python3 tests/faults/liberty_long_arc.py build/views/gunsan_ogd_slow.lib"
+command = "sta -no_init -no_splash -exit scripts/integration_sta.tcl"
+says = "integration_sta: FAIL slow: m_axis_* out setup slack"
+needs = ["build/views/gunsan_ogd_slow.lib", "build/views/gunsan_ogd_typical.lib", "build/views/gunsan_ogd_fast.lib", "build/views/gunsan_ogd_slow.arrival", "build/views/gunsan_ogd_typical.arrival", "build/views/gunsan_ogd_fast.arrival"]
