@@ -287,10 +287,31 @@ every row. The 393 stream pins are on M5 in the centre of the south edge in the 
 document, and the AHB, clock, reset and scan pins on M5 in the centre of the north edge, ``clk_core`` at the
 centre. No macro is rotated, because the SRAM pins on M4 are on track only along a vertical edge.
 
+Power grid
+----------
+
 The power grid has M1 rails with M2 stitching, M5 straps of 0.216 um over rows and SRAMs, and M6 and M7
-straps of 0.544 um at a 7.68 um pitch, which take 18.5% of the M6 and M7 tracks. Bumps of each rail stand on a
-50 um lattice centred on the die, and each feeds every M7 strap of its rail under its 16 um pad. The static
-drop is budgeted at 10 mV above M5 and 4 mV below, 14 mV a rail (2% of 0.70 V).
+straps of 0.544 um at a 7.68 um pitch. Via stacks join the M2 rails to the M5 straps, and the SRAM supply pins
+on M4 meet the M5 straps above them. Bumps of each rail stand on a 50 um lattice centred on the die, and each
+feeds every M7 strap of its rail under its 16 um pad. The static drop is budgeted at 10 mV above M5 and 4 mV
+below, 14 mV a rail (2% of 0.70 V).
+
+The share of the grid on a layer is counted in routing tracks along the layer's preferred direction. A track is
+taken wherever a minimum-width wire on it would come closer to a supply shape (rail, strap, fill patch or via
+pad) than the spacing that the shape's width calls for, and the share is the taken length over the length of
+all the layer's tracks inside the core. Tracks are counted rather than area because signals compete for
+tracks, and a strap takes the tracks within its spacing as well as those under it. On M6, two 0.544 um straps
+in each 7.68 um cover 14.2% of the area but take 18.5% of the tracks. The limit of 20% holds for M6 and M7.
+
+.. include:: track_share.rst
+
+M1 carries no signals, since the signal layers are M2 to M7, and its rails run across its vertical tracks. On
+M2 each rail lies on one of the seven tracks of a row, and the rails stop at the SRAMs, so the share stays below
+one seventh. M3 and M4 hold only the pads of the via stacks, with a fill patch on M3 at each stack, and the M4
+pads of the SRAM supply vias. Every share is taken over the whole core, so the areas over the SRAMs, whose
+obstructions take M1 to M4, count as free tracks of those layers. ``make track-share`` renews the table from
+the database named by ``INTEGRATION_DB`` (``scripts/check_strap_share.tcl``), and it fails when M6 or M7 is over
+the limit.
 
 Clocking and reset
 ------------------

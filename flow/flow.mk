@@ -204,6 +204,33 @@ check-floorplan-final: $(FLOW_DIR)/final.odb
 check-straps-final: $(FLOW_DIR)/final.odb
 	CHECK_DB=$(FLOW_DIR)/final.odb openroad -exit -no_init scripts/check_strap_share.tcl
 
+# integration notes and the power grid's track share, regenerated from a routed database;
+# INTEGRATION_RUN names the run in the generated files
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_DB ?= $(FLOW_DIR)/final.odb
+INTEGRATION_SPEF ?= $(basename $(INTEGRATION_DB)).spef
+INTEGRATION_RUN ?= $(INTEGRATION_DB)
+INSERTION_CORNERS = SS TT FF
+.PHONY: pin-table insertion-delay track-share
+
+pin-table: $(INTEGRATION_DB)
+	PIN_DB=$(INTEGRATION_DB) PIN_RUN="$(INTEGRATION_RUN)" PIN_OUT=doc/pins.rst openroad -exit -no_init scripts/pin_table.tcl
+
+# one session a corner, so make -j3 runs them side by side
+$(INTEGRATION_DIR)/insertion_%.tsv: $(INTEGRATION_DB) FORCE
+	mkdir -p $(INTEGRATION_DIR)
+	FLOW_THREADS=1 INSERTION_CORNER=$* INSERTION_DB=$(INTEGRATION_DB) INSERTION_SPEF=$(INTEGRATION_SPEF) INSERTION_OUT=$@ \
+	    openroad -exit -no_init scripts/insertion_delay.tcl > $(INTEGRATION_DIR)/insertion_$*.log 2>&1 \
+	    || { tail -20 $(INTEGRATION_DIR)/insertion_$*.log; exit 1; }
+	grep "^insertion_delay: $*" $(INTEGRATION_DIR)/insertion_$*.log
+
+insertion-delay: $(INSERTION_CORNERS:%=$(INTEGRATION_DIR)/insertion_%.tsv)
+	tclsh scripts/insertion_table.tcl doc/insertion_delay.rst "$(INTEGRATION_RUN)" $^
+
+track-share: $(INTEGRATION_DB)
+	CHECK_DB=$(INTEGRATION_DB) STRAP_TABLE=doc/track_share.rst STRAP_RUN="$(INTEGRATION_RUN)" \
+	    openroad -exit -no_init scripts/check_strap_share.tcl
+
 # views of the routed block, one session a corner
 VIEW_DIR ?= build/views
 views: $(FLOW_DIR)/final.gds
