@@ -200,6 +200,26 @@ In the functional mode ``scan_in`` and ``scan_out`` of chains 0 to 13 are timed 
 chains 14 and 15 to ``hclk``, while ``scan_en`` and ``test_mode`` are held at 0. ``rst_core_n`` has no budget
 (see Resets).
 
+Views and their checks
+----------------------
+
+``make views`` writes the hand-off views into ``build/views`` from the final database: the GDS, the netlist,
+the LEF abstract, a Liberty model and a SPEF for each of the slow, typical and fast corners, and the SDC of each
+mode. Each model is written in a session of its own with only its corner loaded, from an SDC without
+``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The SPEF
+is the flow's own extraction, the one that sign-off's figures rest on. Beside each model, a file gives the mean
+clock arrival of each clock at that corner, from which the top applies the port budgets.
+
+``make views-check`` holds the views to each other and to the design. The LEF pins, each model's pins and the
+netlist's ports must agree bit by bit in name and direction (VDD and VSS aside), the clock and reset ports must
+be inputs and the model's clocks, the LEF size must equal the frozen die, and no pin or obstruction may lie
+above M7. ``make integration-sta`` links one instance of each model in OpenSTA and applies the functional
+mode's clocks, uncertainties, port budgets, drivers and loads. Input delays are raised and output delays
+lowered by the mean clock arrival, since the model's arcs start at the clock port. It fails on negative slack,
+an unconstrained endpoint or a port group without paths. Its slacks are nominal, because the model keeps no
+derate and only the late clock-to-output arc, so output hold reads optimistic. The committed copies of the LEF
+and the three models in ``views/`` are compared with the ones just built by sign-off's ``rebuilt`` check.
+
 Test
 ----
 

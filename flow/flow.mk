@@ -165,7 +165,7 @@ PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-
     views-check integration-sta
 .PHONY: signoff signoff-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
 
-signoff: final sources
+signoff: final sources views
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k project-checks || status=1; exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
@@ -233,8 +233,13 @@ track-share: $(INTEGRATION_DB)
 
 # views of the routed block, one session a corner
 VIEW_DIR ?= build/views
-views: $(FLOW_DIR)/final.gds
-	mkdir -p $(VIEW_DIR)
+views: $(VIEW_DIR)/views.done
+
+$(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	@$(STAMP) $@ flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/final.stamp
+
+$(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/gunsan_ogd.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/gunsan_ogd.v
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEW_DIR)/func_no_drivers.sdc
@@ -247,10 +252,11 @@ views: $(FLOW_DIR)/final.gds
 	        > $(VIEW_DIR)/views_$$mode.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	ls $(VIEW_DIR)
+	touch $@
 
 # the views against each other and the design, and the timing model against the port budgets
-views-check: views
+views-check: $(VIEW_DIR)/views.done
 	$(PYTHON_EXE) scripts/check_views.py $(VIEW_DIR)
 
-integration-sta: views
+integration-sta: $(VIEW_DIR)/views.done
 	INTEGRATION_VIEWS=$(VIEW_DIR) sta -no_init -no_splash -exit scripts/integration_sta.tcl

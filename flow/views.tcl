@@ -21,9 +21,9 @@ if {[info exists ::env(VIEW_MODE)]} {
 # The timing views are written from a copy of the SDC without set_driving_cell,
 # because write_timing_model counts the clock port's driver into every arc.
 read_mode_sdc $views/func_no_drivers.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${design_top}_$corner.spef
+# the flow's own extraction, with sign-off's via resistances; the kit has one
+# extraction set, so each corner's SPEF is the same file
+file copy -force $build_dir/final.spef $views/${design_top}_$corner.spef
 read_spef $views/${design_top}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
 
