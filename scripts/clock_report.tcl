@@ -77,28 +77,8 @@ proc statistics {values} {
 }
 
 # registers at the ports, outside the scan ports
-set inputs {}
-foreach port [all_inputs] {
-    set name [get_name $port]
-    if {$name in $clocks || [lsearch -glob -inline $test_ports $name] ne ""} continue
-    lappend inputs $port
-}
-set outputs {}
-foreach port [all_outputs] {
-    if {[lsearch -glob -inline $test_ports [get_name $port]] ne ""} continue
-    lappend outputs $port
-}
-set port_registers {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
-    dict set port_registers [get_full_name [owner $pin]] 1
-}
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    set inst [owner $pin]
-    if {[llength $inst] && ![is_macro $inst]} {
-        dict set port_registers [get_full_name $inst] 1
-    }
-}
+source scripts/port_registers.tcl
+set port_registers [port_registers $clocks $test_ports $sram_masters]
 
 # clock pins by clock and group
 set groups {}
