@@ -68,6 +68,14 @@ reason = "scan flip-flops and chains are inserted after global placement"
 committed = "signoff/gunsan_ogd.sources.toml"
 built = "build/flow/gunsan_ogd.sources.toml"
 
+[[rebuilt]]
+committed = "views/gunsan_ogd.lef"
+built = "build/views/gunsan_ogd.lef"
+
+[[rebuilt]]
+committed = "views/gunsan_ogd_*.lib"
+built = "build/views/gunsan_ogd_*.lib"
+
 [[fault]]
 name = "floorplan_damaged"
 build = "env DAMAGE=floorplan openroad -exit -no_init scripts/fp_damage.tcl"
