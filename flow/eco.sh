@@ -1,6 +1,6 @@
 #!/bin/bash
 # The ECO stage on the routed database: extraction, repair, and the incremental route,
-# in rounds until a round finds nothing to repair (three at most). A route runs again,
+# in rounds until a round finds no timing miss and no router violation (three at most). A route runs again,
 # three times at most, with the nets of any pin that the router reports without an
 # access point (DRT-1231) added to those it routes.
 set -eo pipefail
@@ -35,7 +35,7 @@ for round in 1 2 3; do
     rm -f "$build/eco_clean"
     ECO_FROM=$from run flow/eco_extract.tcl > "$build/eco_extract_$round.log" 2>&1 \
         || { tail -20 "$build/eco_extract_$round.log"; exit 1; }
-    run flow/eco.tcl > "$build/eco_repair_$round.log" 2>&1 \
+    ECO_FROM=$from run flow/eco.tcl > "$build/eco_repair_$round.log" 2>&1 \
         || { tail -30 "$build/eco_repair_$round.log"; exit 1; }
     echo "eco: round $round"
     grep "^eco\|^worst slack\|^tns" "$build/eco_repair_$round.log"

@@ -43,10 +43,42 @@ proc figures {label} {
 }
 figures before
 
+# router violations left by the last detailed route
+# Their nets lose their wires and are routed again with the ECO's own nets, because the
+# incremental passes of a later route never reopen a net that they did not touch.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set drc_report $build_dir/${from}_drc.rpt
+if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
+}
+set in [open $drc_report]
+set violations 0
+set violation_nets {}
+foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+    if {![string match "*srcs:*" $line]} continue
+    foreach source [lrange [split [string trim $line]] 1 end] {
+        if {![string match net:* $source]} continue
+        set name [string map {\\ {}} [string range $source 4 end]]
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[block] findNet ${name}_net]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name of the router report"
+        }
+        dict set violation_nets [$net getName] $net
+    }
+}
+close $in
+puts "eco: $violations router violations in $drc_report, on [dict size $violation_nets] nets"
+
 # a round with nothing to repair ends the stage
-set misses [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
+set timing_misses [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
                   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {!$misses} {
+if {!$timing_misses && !$violations} {
     puts "eco: nothing to repair"
     set done [open $build_dir/eco_clean w]
     close $done
@@ -61,11 +93,13 @@ foreach inst [[block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100 -max_utilization 85
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 85} message]} {
-    puts "eco: hold repair stopped: $message"
+if {$timing_misses} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100 -max_utilization 85
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 85} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
 }
 
 # unchanged cells are locked while the new and resized ones are legalized around them
@@ -97,8 +131,8 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# nets of new, resized or moved cells lose their wires
-set touched {}
+# nets of new, resized or moved cells lose their wires, as do the router's
+set touched $violation_nets
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
