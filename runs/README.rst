@@ -33,6 +33,10 @@ global route, d8bf604             route_global  +14.3   0         +10.0   0     
 detailed route, d8bf604           route         +19.7   0         -1.2    0         0          -         ``fourth_signoff.rst`` (extracted)
 ECO, 66ff09f, 1 round             eco           +19.7   0         +7.5    -         0          -         ``fourth_signoff.rst``
 fourth whole sign-off, 66ff09f    signoff       +19.7   0         +7.5    -         0          11,212    ``fourth_signoff.rst``
+clock tree, 226a644               cts           +10.6   0         +10.0   -         -          -         ``fifth_signoff.rst``
+global route, 226a644             route_global  +14.3   0         +9.8    0         -          -         ``fifth_signoff.rst``
+ECO, 226a644, 1 round             eco           +13.6   0         +8.0    -         1          -         ``fifth_signoff.rst``
+fifth whole sign-off, 226a644     signoff       +13.7   0         +8.0    -         1          11,194    ``fifth_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
