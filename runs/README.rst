@@ -37,6 +37,7 @@ clock tree, 226a644               cts           +10.6   0         +10.0   -     
 global route, 226a644             route_global  +14.3   0         +9.8    0         -          -         ``fifth_signoff.rst``
 ECO, 226a644, 1 round             eco           +13.6   0         +8.0    -         1          -         ``fifth_signoff.rst``
 fifth whole sign-off, 226a644     signoff       +13.7   0         +8.0    -         1          11,194    ``fifth_signoff.rst``
+ECO on fifth route, 62b16e4       eco           +13.6   0         +8.0    -         0          -         ``fifth_signoff.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

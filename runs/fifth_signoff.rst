@@ -88,6 +88,12 @@ wires, and ``net5207`` was not among them. The ECO stage now reads the last rout
 wires of every net that it names along with the nets of the repaired cells, and counts a violation as a miss,
 so a round without timing misses still routes them (commit 62b16e4).
 
+The stage was run again at that commit on this run's routed database, in a build folder of its own. Its first
+round read the one violation, added ``net5207`` to the 48 nets of the 24 new and resized cells, stopped once on
+the same scan-enable pin, and routed 49 nets to zero violations in 10.3 minutes. The second round found no
+timing miss and no violation (+13.6 ps setup, +8.0 ps hold). Sign-off was not run on that database; the next
+whole run is its check.
+
 =====================  ========================  ========================
 Figure                 Fourth run (66ff09f)      Fifth run (226a644)
 =====================  ========================  ========================
