@@ -163,7 +163,7 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 6
 PROJECT_CHECKS = slvt-share gds-layers sram-power clock-report scan-shift check-floorplan-final check-straps-final xcheck \
     views-check integration-sta
-.PHONY: signoff signoff-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
+.PHONY: signoff signoff-run release-run project-checks views sram-power-fixture $(PROJECT_CHECKS)
 
 signoff: final sources views
 	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k project-checks || status=1; exit $$status
@@ -174,6 +174,11 @@ signoff-run:
 	signoff run signoff/gunsan_ogd.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 project-checks: $(PROJECT_CHECKS)
+
+# the release bars on the layout in build/, in a run of their own, since a release run
+# compares its figures with runs/signoff.csv and cannot renew them
+release-run:
+	signoff run signoff/gunsan_ogd.toml -j $(SIGNOFF_JOBS) --out build/signoff/release --release
 
 slvt-share: $(FLOW_DIR)/final.odb
 	SLVT_INPUT=$(FLOW_DIR)/final.odb openroad -exit -no_init scripts/slvt_share.tcl

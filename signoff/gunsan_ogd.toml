@@ -88,7 +88,39 @@ name = "straps_over_share"
 build = "env DAMAGE=straps openroad -exit -no_init scripts/fp_damage.tcl"
 command = "openroad -exit -no_init scripts/check_strap_share.tcl"
 says = "straps over 20% of the tracks"
-needs = ["build/flow/pdn.odb"]
+needs = [
+    "build/flow/pdn.odb",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+]
 
 [[fault]]
 name = "scan_chain_empty"
@@ -129,7 +161,40 @@ name = "sram_clock_late"
 build = "env FAULT_DB=build/flow/final.odb openroad -exit -no_init tests/faults/clock_sram_late.tcl"
 command = "env CLOCK_DB=build/flow/final.odb CLOCK_SPEF=build/flow/final.spef openroad -exit -no_init scripts/clock_report.tcl"
 says = "clock_report: FAIL"
-needs = ["build/flow/final.odb", "build/flow/final.spef"]
+needs = [
+    "build/flow/final.odb",
+    "build/flow/final.spef",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+]
 
 [[fault]]
 name = "lef_above_m7"
@@ -143,4 +208,41 @@ name = "model_output_late"
 build = "python3 tests/faults/liberty_long_arc.py build/views/gunsan_ogd_slow.lib"
 command = "sta -no_init -no_splash -exit scripts/integration_sta.tcl"
 says = "integration_sta: FAIL slow: m_axis_* out setup slack"
-needs = ["build/views/gunsan_ogd_slow.lib", "build/views/gunsan_ogd_typical.lib", "build/views/gunsan_ogd_fast.lib", "build/views/gunsan_ogd_slow.arrival", "build/views/gunsan_ogd_typical.arrival", "build/views/gunsan_ogd_fast.arrival"]
+needs = [
+    "build/views/gunsan_ogd_slow.lib",
+    "build/views/gunsan_ogd_typical.lib",
+    "build/views/gunsan_ogd_fast.lib",
+    "build/views/gunsan_ogd_slow.arrival",
+    "build/views/gunsan_ogd_typical.arrival",
+    "build/views/gunsan_ogd_fast.arrival",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+    "build/flow/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+]
