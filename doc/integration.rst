@@ -7,7 +7,8 @@ long edge against the NPU and the NoC bridge on the south side, and its AHB, clo
 north. The hand-off views are built by ``make views``: GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist, SPEF and the SDC of each mode.
 
-Figures in these notes are from the fourth whole run (commit 66ff09f) unless another run is named. The pin
+Figures in these notes are from the release layout (built at commit 62b16e4, ``runs/release.rst``) unless
+another run is named. The pin
 tables and the clock insertion delays are generated from a routed database and name the run they were read
 from. They are renewed from a later run by
 
@@ -82,15 +83,15 @@ Static drop
 ~~~~~~~~~~~
 
 The specification's limit is 2% of 0.70 V, 14 mV a rail. Sign-off measures the block's static drop from the
-feed points, held at the supply, with the power of the bench's workload at the typical corner (83.7 mW, which is
+feed points, held at the supply, with the power of the bench's workload at the typical corner (83.6 mW, which is
 119.5 mA a rail). The drop of the SoC from the bump to the feed points adds to the block's, so the SoC must
 keep its part within what the block leaves of the 2%. The split between the levels is agreed at integration.
 
 ======  =========================  ====================  =========================================
-Rail    Block drop, fourth run     Worst point           Left for the SoC within 2%
+Rail    Block drop, release        Worst point           Left for the SoC within 2%
 ======  =========================  ====================  =========================================
 VDD     9.61 mV (1.37%)            bitmap SRAM 3         4.39 mV (0.63%)
-VSS     9.52 mV (1.36%)            bitmap SRAM 3         4.48 mV (0.64%)
+VSS     9.53 mV (1.36%)            bitmap SRAM 3         4.47 mV (0.64%)
 ======  =========================  ====================  =========================================
 
 The worst point of both rails is at ``u_ray.u_bmbank3.u_sram.u_ram`` (178.9, 138.2 um). The block's own budget
@@ -241,8 +242,8 @@ kit is never derived silently. ``make`` runs it again whenever the script or the
 M1 to M7 and V0 to V6 keep the kit's names and rules, and the GDS is written with the kit's own layer map, so
 the kit's DRC and LVS decks apply to the block unchanged. Their rules for the removed layers find no shapes, and
 LVS extracts the connectivity from the same layers as in any block of the kit. ``scripts/gds_layers.py`` holds
-the GDS to this, and the final GDS of the fourth run has no shape on V7, M8, V8, M9 or V9. Sign-off's ``drc``
-and ``lvs`` checks passed on that run.
+the GDS to this, and the final GDS of the release layout has no shape on V7, M8, V8, M9 or V9. Sign-off's
+``drc`` and ``lvs`` checks passed on that layout.
 
 Estimates
 ---------
@@ -253,7 +254,7 @@ Liberty view at the typical corner only and no layout. These figures rest on the
 ====================================  ======================================================================
 Figure                                Basis
 ====================================  ======================================================================
-power, 83.7 mW                        each grid SRAM at 6 mW (2.8 mW from its Liberty and 3.2 mW added), the
+power, 83.6 mW                        each grid SRAM at 6 mW (2.8 mW from its Liberty and 3.2 mW added), the
                                       specification's estimate, and each bitmap SRAM at the 2.82 mW of its
                                       Liberty, which is more than the estimate of 1.5 mW
 static drop and the share left for    the same SRAM power, since the worst point of both rails is at a

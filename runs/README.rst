@@ -38,6 +38,10 @@ global route, 226a644             route_global  +14.3   0         +9.8    0     
 ECO, 226a644, 1 round             eco           +13.6   0         +8.0    -         1          -         ``fifth_signoff.rst``
 fifth whole sign-off, 226a644     signoff       +13.7   0         +8.0    -         1          11,194    ``fifth_signoff.rst``
 ECO on fifth route, 62b16e4       eco           +13.6   0         +8.0    -         0          -         ``fifth_signoff.rst``
+global route, release, 62b16e4   route_global  +14.3   0         +9.8    0         -          -         ``release.rst``
+ECO, release, 62b16e4             eco           +10.7   0         +0.4    -         0          -         ``release.rst``
+release sign-off, dba62fd         signoff       +10.7   0         +0.4    -         0          11,192    ``release.rst`` (faults)
+release bars, 2ee14b4             signoff       +10.7   0         +0.4    -         0          11,192    ``release.rst`` (PASS)
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

@@ -108,5 +108,6 @@ Power                  83.7 mW                   83.6 mW
 =====================  ========================  ========================
 
 The hand-off views of this layout (LEF abstract and the three timing models) were written by ``flow/views.tcl``
-at commit 5bd95f6 and are committed in ``views/``. On them the views check passed 12 checks and the integration
+at commit 5bd95f6 and were committed in ``views/``, then replaced by those of the release layout
+(``release.rst``). On them the views check passed 12 checks and the integration
 timing check read setup +109.4, +207.3 and +263.7 ps and hold +57.2, +36.7 and +25.6 ps at SS, TT and FF.

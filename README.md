@@ -9,17 +9,17 @@ ASAP7 with routing on M1 to M7 only, at 1.0 GHz (`clk_core`) and 500 MHz (`hclk`
 
 ![layout](doc/images/layout.png)
 
-Routed database of the fourth whole run (commit 66ff09f), fill and taps left out: the grid SRAMs in two groups against the north
-edge with the bank slices in their channels, the bitmap SRAM cluster, stream pins on the south edge and AHB,
-clock and scan pins on the north edge. Flip-flops are coloured by unit (blue: warp path, orange: ray path,
-purple: registers and crossings); gates, buffers and clock cells that flat synthesis and repair name freely are
-green with the stream path. Drawn by `scripts/picture_dump.tcl` and `scripts/picture.py`; the placement picture
-of the trial netlist is `doc/images/placement.png`.
+Routed database of the release layout (built at commit 62b16e4), fill and taps left out: the grid SRAMs in two
+groups against the east and west edges with the bank slices in their channels, the bitmap SRAM cluster, stream
+pins on the south edge and AHB, clock and scan pins on the north edge. Flip-flops are coloured by unit (blue:
+warp path, orange: ray path, purple: registers and crossings); gates, buffers and clock cells that flat
+synthesis and repair name freely are green with the stream path. Drawn by `scripts/picture_dump.tcl` and
+`scripts/picture.py`; the placement picture of the trial netlist is `doc/images/placement.png`.
 
-**The block is not signed off.** The fourth whole `signoff run` ends in SIGNOFF FAIL. Timing, clocks, slew and
-capacitance pass at every corner in both modes; equivalence, the RTL comparison and the gate-level runs fail
-through a scan restitch fault that is fixed in the flow but not yet run through a layout. Every miss stands in
-`signoff/pending` with its figure, and the runs are recorded in `runs/`.
+**Release 1.0 is signed off.** `signoff run --release` gives SIGNOFF PASS (31 checks, none open) at commit
+2ee14b4 on the layout that `make signoff` built from a clean checkout of commit 62b16e4, whose flow is the
+same, and the project's checks pass on it. `signoff/pending` is empty. How the release came about in steps,
+and what stays weak, is under Status and in `runs/release.rst`.
 
 ## RTL freeze
 
@@ -34,25 +34,26 @@ utilization that the present netlist reaches in them (51.8% in the fourth run).
 
 ## Targets and results
 
-Figures of the fourth whole sign-off run (commit 66ff09f, `runs/fourth_signoff.rst`) unless another run is named.
+Figures of the release layout, signed off at commit 2ee14b4 on the layout built at 62b16e4 (`runs/release.rst`),
+unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +19.7 ps at SS; hold +23.7 ps (SS), +15.5 ps (TT), +7.5 ps (FF); met | `signoff run`, slack |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +10.7 ps at SS; hold +9.4 ps (SS), +7.4 ps (TT), +0.4 ps (FF); met | `signoff run`, slack |
 | hclk | 500 MHz, asynchronous | met in both modes and all corners | `signoff run`, slack |
-| Port skew | 5% of the period (50 ps) on ASAP7 | passes at SS, TT and FF; 37.4 ps (clk_core) and 14.0 ps (hclk) from the mean in the clock report | `signoff run`, clocks; `scripts/clock_report.tcl` |
-| Clock slew | 60 ps at TT | passes | `signoff run`, clocks |
-| SRAM clock offset | 40 to 80 ps ahead of the launching registers | 8 of 12 inside (32.9 to 53.1 ps); best run the third, 10 of 12; open | `scripts/clock_report.tcl` |
+| Port skew | 5% of the period (50 ps) on ASAP7 | 31.6 ps (clk_core) and 12.4 ps (hclk) at SS | `signoff run`, clocks |
+| Clock slew | 60 ps at TT | 42.8 ps | `signoff run`, clocks |
+| SRAM clock offset | 40 to 80 ps ahead of the launching registers | all 12 inside, 44.5 to 69.6 ps | `scripts/clock_report.tcl` |
 | Frame interval | 10,000 cycles at 3 degrees of yaw | 8,473 mean over six frames, 8,655 steady state (`bench_frame_cycles`) | bench `+test=workload` |
-| Instances | about 50,000 (estimate) | 69,635 cells after synthesis | `signoff run`, size and placement |
+| Instances | about 50,000 (estimate) | 69,635 cells after synthesis, 73,806 instances in the final database | `signoff run`, size; `scripts/slvt_share.tcl` |
 | Outline | 1.6 : 1 at 52% starting utilization | core 320.54 x 200.88 um at 51.8%; die 66,662 um2 | RTL freeze, below |
 | Layers | M1 to M7, nothing above | no shape on V7, M8, V8, M9 or V9 in the GDS | `scripts/gds_layers.py` |
-| Strap share | at most 20% of M6 and M7 tracks | M6 18.5%, M7 18.5% (every layer M1 to M7 reported) | `scripts/check_strap_share.tcl` |
-| Static drop | 2% per rail (14 mV) | 9.7 mV (1.39%), passes | `signoff run`, ir |
-| Power | SRAMs as the plan (R10) | 83.7 mW in all; grid SRAMs 6.02 to 6.03 mW, bitmap SRAMs 2.82 mW | `signoff run`, power; `scripts/sram_power.py` |
-| SLVT share | at most 25% of instances | 0.31% | `scripts/slvt_share.tcl` |
-| DRC, LVS, routing | clean | drc, lvs, routing pass; 0 router violations | `signoff run` |
-| Equivalence | final netlist against synthesis and RTL | fails: 14 registers and 4 SRAM inputs (scan restitch fault, fixed in 5723b0c, not rerun); the third run passed equiv, rtl and gatesim | `signoff run` |
+| Strap share | at most 20% of M6 and M7 tracks | M6 18.5%, M7 18.5% (every layer in `doc/track_share.rst`) | `scripts/check_strap_share.tcl` |
+| Static drop | 2% per rail (14 mV) | VDD 9.61 mV (1.37%), VSS 9.53 mV (1.36%) | `signoff run`, ir |
+| Power | SRAMs as the plan (R10) | 83.6 mW in all; grid SRAMs 6.02 to 6.03 mW, bitmap SRAMs 2.82 mW | `signoff run`, power; `scripts/sram_power.py` |
+| SLVT share | at most 25% of instances | 0.33% | `scripts/slvt_share.tcl` |
+| DRC, LVS, routing | clean | pass; 0 router violations | `signoff run` |
+| Equivalence | final netlist against synthesis and RTL | pass; 24 of 24 gate-level runs pass | `signoff run` |
 
 The flow and bench figures rest on the typical-only fakeram views, which the SDC derates by 10%.
 
@@ -62,23 +63,22 @@ Closed: specification, interface document and design review; reference model and
 the self-checking testbench (twelve runs, `doc/bench.rst`); mutants (27 of 30 over all modules, 19 of 20 in
 control logic, each survivor named in `doc/bench.rst`); coverage (100% of lines, 99.5% of branches, in CI); the
 seven-layer technology; constraints for both modes; floorplan on the frozen outline, power grid, placement with
-sixteen scan chains, planned `scan_en` and `test_mode` trees, clock trees, routing to GDS and the whole
-sign-off run in both modes; timing, clock slew, port skew and capacitance at every corner (fourth run); the
-ECO stage on the routed database (`flow/eco.sh`), which repairs on the extracted wires and reroutes only the
-changed nets; the project's checks, each with a fault that it catches; `make signoff` and `make views`.
+sixteen scan chains, planned `scan_en` and `test_mode` trees, clock trees with SRAM taps, routing to GDS; the ECO
+stage on the routed database (`flow/eco.sh`), which repairs timing on the extracted wires and reroutes the
+changed nets and those of any router violation; the hand-off views with their consistency and integration timing
+checks; the integration notes (`doc/integration.rst`); the project's checks, each with a fault that it catches.
 
-Open, each in `signoff/pending` with its figure:
+Open or weak:
 
-- Equivalence, the RTL comparison and the gate-level runs fail in the fourth run: the scan restitch after the
-  clock tree moved a repair buffer that fed both a chain's `scan_out` and functional logic. The restitch is
-  fixed in commit 5723b0c and has not been through a layout yet.
-- SRAM clock offsets: 8 of 12 inside 40 to 80 ps in the fourth run (10 of 12 in the third), after four tap
-  designs. Taps walked high up the trunk read 15 to 20 ps later once routed than at placement.
-- Global route still reads the clock tree slower than the extracted layout (ungated trunk about 56 ps at SS on
-  the third layout), so its slack does not predict the extracted slack within 10 ps; the ECO stage repairs the
-  rest on the extracted wires (`runs/fourth_signoff.rst`).
+- The release was signed off in steps, not by one `make signoff`: the flow ran from a clean checkout of 62b16e4,
+  and the sign-off runs on that layout followed at dba62fd and 2ee14b4, which change only the committed views,
+  the record and the needs of three faults (`runs/release.rst`).
+- Detailed routing does not repeat from one whole run to the next, although every stage before it does. The
+  committed timing models are therefore those of one layout, and a new whole run needs its views committed
+  again before `rebuilt` can pass.
+- FF hold is +0.4 ps. Global route still reads hold about 10 ps better than the extracted layout, and the ECO
+  stage repairs only misses, so its 8 ps margin did not apply (`runs/fourth_signoff.rst`, `runs/release.rst`).
 - Survivor 97 of the mutants (`ogd_warp_addr.sv:280`) is not killed; `doc/bench.rst` gives the reason.
-  `make views` last ran on the third layout.
 
 ## Using the repository
 
@@ -92,17 +92,20 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the
 flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a
-clean clone of commit 5cd9806 with an empty HOME passed in 18 minutes 11 seconds on this machine, while a flow
+clean clone of commit 0b1382a with an empty HOME passed in 15 minutes 37 seconds on this machine, while a flow
 run shared its cores.
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
-signoff command and the project's checks, about two and a half hours on this machine), `make views` (hand-off
+hand-off views, the signoff command and the project's checks, about two hours on this machine), `make
+release-run` (the signoff command with the release bars, on the layout in `build/`), `make views` (hand-off
 views in `build/views/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, each written in a
-session of its own, netlist, SPEF and the SDC of each mode), `make cases` (regenerates `tests/cases/` from the
-model), `make sram-power-fixture` (renews the SRAM rows kept for the power fault), `make lint`, `make drop`,
-`make check-straps`, `make check-floorplan ODB=...`, `make picture`. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`.
+session of its own, netlist, SPEF and the SDC of each mode), `make views-check` and `make integration-sta` (the
+views against each other and the timing models against the port budgets), `make pin-table`, `make
+insertion-delay` and `make track-share` (the generated tables of the integration notes and the specification),
+`make cases` (regenerates `tests/cases/` from the model), `make sram-power-fixture` (renews the SRAM rows kept
+for the power fault), `make lint`, `make drop`, `make check-straps`, `make check-floorplan ODB=...`, `make
+picture`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; it cannot be combined with `--release`.
 
 ## Layout of the repository
 
@@ -117,4 +120,5 @@ model), `make sram-power-fixture` (renews the SRAM rows kept for the power fault
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/` | technology derivation, floorplan and power checks, project sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, bump sources, pending list |
+| `views/` | committed LEF abstract and timing models of the signed-off layout, generated by `make views` |
 | `runs/` | run table and records |
