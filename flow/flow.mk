@@ -5,7 +5,9 @@ TECH_LEF := build/tech/asap7_tech_7m.lef
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
-OPENROAD_RUN = $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS)
+# layout stages and views run in a fixed directory and environment (flow/fixed_env.sh)
+FIXED_ENV = flow/fixed_env.sh $(FLOW_ENV) $(if $(FLOW_ROUTE_THREADS),FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS))
+OPENROAD_RUN = $(FIXED_ENV) -- openroad -exit -no_init -threads $(FLOW_THREADS)
 STAMP = tclsh flow/stamp.tcl
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_LIBRARY = flow/setup.tcl flow/lib.tcl
@@ -117,7 +119,7 @@ $(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(ECO_FILES) flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-	$(FLOW_ENV) flow/eco.sh
+	$(FIXED_ENV) -- flow/eco.sh
 
 # final database, DEF, netlist, SPEF and GDS
 $(FLOW_DIR)/final.stamp: FORCE $(FLOW_DIR)/eco.odb
@@ -249,11 +251,11 @@ $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/gunsan_ogd.v
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEW_DIR)/func_no_drivers.sdc
 	for corner in slow typical fast; do \
-	    $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
+	    $(FIXED_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) -- openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl \
 	        > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	    $(FLOW_ENV) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) openroad -exit -no_init flow/views.tcl \
+	    $(FIXED_ENV) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) -- openroad -exit -no_init flow/views.tcl \
 	        > $(VIEW_DIR)/views_$$mode.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	ls $(VIEW_DIR)
