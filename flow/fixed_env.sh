@@ -4,18 +4,20 @@
 #
 #     flow/fixed_env.sh NAME=VALUE ... -- command args ...
 #
-# Why: the result of clock_tree_synthesis depends on the heap layout of the OpenROAD
-# process, and that layout follows the length of the working directory and the size of
-# the environment (Tcl copies both at start-up). From the same place.odb, the tree stage
-# wrote databases that differ in object numbering when run from checkouts at different
-# paths, or with one more environment variable; the cells, nets and connections were the
-# same (equal DEF), but the routers then met the nets in another order, and detailed
-# route assigned other tracks. Run from a directory of fixed path length with the same
-# environment, the stage wrote the same database from every checkout tried.
+# Why: OpenROAD orders some of its work by the addresses of objects (the resizer keeps
+# sets of pointers), so the address layout of the process decides the order in which the
+# tree stage makes and removes objects. From the same place.odb, the tree stage wrote
+# databases with equal DEF but other object numbering in about one run of three, even
+# twice in a row in one directory with one thread; the routers then met the nets in
+# another order, and detailed route assigned other tracks. With address-space
+# randomization off (setarch -R), a fixed working directory and a fixed environment,
+# the layout of the process, and so the stage's database, is the same in every run.
 #
 # The fixed directory is /tmp/gunsan-ogd-<16 hex digits of the checkout's path>, holding
-# a link to each top-level entry of the checkout. Only the variables named on the
-# command line, and PATH, HOME, LANG and FLOW_HOME, reach the command.
+# a link to each top-level entry of the checkout, so that its path has the same length
+# for every checkout. Only the variables named on the command line, and PATH, HOME, LANG
+# and FLOW_HOME, reach the command. Where the kernel refuses to turn randomization off,
+# the stage runs with it and says so in its log.
 set -euo pipefail
 source_dir=$(pwd -P)
 run_dir=/tmp/gunsan-ogd-$(printf '%s' "$source_dir" | sha256sum | cut -c1-16)
@@ -45,6 +47,11 @@ case "$command" in
 esac
 cd "$run_dir"
 tool_dir=$(dirname "$(command -v openroad)") || { echo "fixed_env: openroad not found" >&2; exit 127; }
-exec env -i PATH="$tool_dir":/usr/bin:/bin HOME=/tmp LANG=C.UTF-8 \
+no_randomization=(setarch -R)
+if ! setarch -R true 2>/dev/null; then
+    echo "fixed_env: setarch -R refused; address-space randomization stays on, so this stage may not repeat exactly"
+    no_randomization=()
+fi
+exec "${no_randomization[@]}" env -i PATH="$tool_dir":/usr/bin:/bin HOME=/tmp LANG=C.UTF-8 \
     FLOW_HOME="${FLOW_HOME:?FLOW_HOME names the OpenROAD flow install}" \
     "${vars[@]}" "$command" "$@"

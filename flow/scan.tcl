@@ -213,9 +213,24 @@ proc remove_dead_net {net} {
         odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
+    foreach input [unique_by_name $inputs] {
         remove_dead_net $input
     }
+}
+
+# Database objects once each, in the order of their names. A Tcl handle names the
+# object's address, so sorting handles orders by address, which differs between runs,
+# and the order of removal then decides how later objects are numbered.
+proc unique_by_name {objects} {
+    set by_name {}
+    foreach object $objects {
+        dict set by_name [$object getName] $object
+    }
+    set sorted {}
+    foreach name [lsort [dict keys $by_name]] {
+        lappend sorted [dict get $by_name $name]
+    }
+    return $sorted
 }
 
 # the clock port behind a clock net, through buffers, inverters and clock gates

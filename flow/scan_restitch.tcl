@@ -171,7 +171,7 @@ proc restitch_by_clock_leaf {chain_count sync_list_file} {
             $exit disconnect
             $exit connect $previous
         }
-        foreach old [lsort -unique $old_nets] {
+        foreach old [unique_by_name $old_nets] {
             if {[llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
                 remove_dead_net $old
             }
