@@ -73,9 +73,6 @@ Open or weak:
 - The release was signed off in steps, not by one `make signoff`: the flow ran from a clean checkout of 62b16e4,
   and the sign-off runs on that layout followed at dba62fd and 2ee14b4, which change only the committed views,
   the record and the needs of three faults (`runs/release.rst`).
-- Detailed routing does not repeat from one whole run to the next, although every stage before it does. The
-  committed timing models are therefore those of one layout, and a new whole run needs its views committed
-  again before `rebuilt` can pass.
 - FF hold is +0.4 ps. Global route still reads hold about 10 ps better than the extracted layout, and the ECO
   stage repairs only misses, so its 8 ps margin did not apply (`runs/fourth_signoff.rst`, `runs/release.rst`).
 - Survivor 97 of the mutants (`ogd_warp_addr.sv:280`) is not killed; `doc/bench.rst` gives the reason.
@@ -106,6 +103,12 @@ insertion-delay` and `make track-share` (the generated tables of the integration
 `make cases` (regenerates `tests/cases/` from the model), `make sram-power-fixture` (renews the SRAM rows kept
 for the power fault), `make lint`, `make drop`, `make check-straps`, `make check-floorplan ODB=...`, `make
 picture`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; it cannot be combined with `--release`.
+
+The layout stages and the views run through `flow/fixed_env.sh`, in a directory of fixed path length, with a
+fixed environment and with address-space randomization off (`setarch -R`), and the scan restitch removes nets
+in name order. Two whole runs from two checkouts then built equal databases, LEF and timing models
+(`runs/repeat.rst`), so the committed views in `views/` are those that a whole run from a clean checkout
+builds again on this machine.
 
 ## Layout of the repository
 
