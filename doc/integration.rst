@@ -7,7 +7,7 @@ long edge against the NPU and the NoC bridge on the south side, and its AHB, clo
 north. The hand-off views are built by ``make views``: GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist, SPEF and the SDC of each mode.
 
-Figures in these notes are from the release layout (built at commit 62b16e4, ``runs/release.rst``) unless
+Figures in these notes are from the release layout (built by ``make signoff`` at commit 4625d62, ``runs/release.rst``) unless
 another run is named. The pin
 tables and the clock insertion delays are generated from a routed database and name the run they were read
 from. They are renewed from a later run by

@@ -38,10 +38,15 @@ global route, 226a644             route_global  +14.3   0         +9.8    0     
 ECO, 226a644, 1 round             eco           +13.6   0         +8.0    -         1          -         ``fifth_signoff.rst``
 fifth whole sign-off, 226a644     signoff       +13.7   0         +8.0    -         1          11,194    ``fifth_signoff.rst``
 ECO on fifth route, 62b16e4       eco           +13.6   0         +8.0    -         0          -         ``fifth_signoff.rst``
-global route, release, 62b16e4   route_global  +14.3   0         +9.8    0         -          -         ``release.rst``
+global route, release, 62b16e4    route_global  +14.3   0         +9.8    0         -          -         ``release.rst``
 ECO, release, 62b16e4             eco           +10.7   0         +0.4    -         0          -         ``release.rst``
 release sign-off, dba62fd         signoff       +10.7   0         +0.4    -         0          11,192    ``release.rst`` (faults)
-release bars, 2ee14b4             signoff       +10.7   0         +0.4    -         0          11,192    ``release.rst`` (PASS)
+release bars, 2ee14b4             signoff       +10.7   0         +0.4    -         0          11,192    ``release.rst`` (earlier)
+tree stage, repeat runs, fc26aa4  cts           -       -         -       -         -          -         ``repeat.rst``
+clock tree, fc26aa4, two runs     cts           +10.6   0         +10.0   -         -          -         ``repeat.rst``
+global route, fc26aa4, two runs   route_global  +14.3   0         +9.8    0         -          -         ``repeat.rst``
+ECO, release, 4625d62, 2 rounds   eco           +14.5   0         +8.1    -         0          -         ``release.rst``
+release sign-off, 4625d62         signoff       +14.5   0         +8.1    -         0          11,194    ``release.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
