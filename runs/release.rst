@@ -67,7 +67,17 @@ checks that followed all passed::
     integration_sta: PASS mode func, slow setup +108.9 ps, hold +57.0 ps; typical setup +207.2 ps, hold +36.7 ps;
                      fast setup +263.6 ps, hold +25.5 ps
 
-RELEASE_LINES
+The release bars
+----------------
+
+``make release-run SIGNOFF_JOBS=10`` (``signoff run signoff/gunsan_ogd.toml --out build/signoff/release
+--release``) ran on the same build folder once the sign-off command of the run had ended, in the worktree at
+4625d62 with ``runs/signoff.csv`` as that run had renewed it (the file committed in 7cfbb21). It took 2,203 s::
+
+    PASS  lock, rebuilt (5 of 5), size, structure, design, bench, equiv, coverage, placement, lvs, crossings,
+          grid, gatesim, power, rtl, mutants, drc, electrical, parasitics, slack, corners, macros, ir,
+          constrained, clocks, exceptions, sdc, routing, goals, faults (10 of 10), record (16 of 16)
+    SIGNOFF PASS gunsan_ogd: 31 passed; not applicable: frozen, antenna, levels
 
 Figures
 -------

@@ -9,17 +9,19 @@ ASAP7 with routing on M1 to M7 only, at 1.0 GHz (`clk_core`) and 500 MHz (`hclk`
 
 ![layout](doc/images/layout.png)
 
-Routed database of the release layout (built at commit 62b16e4), fill and taps left out: the grid SRAMs in two
+Routed database of the release layout (built by `make signoff` at commit 4625d62), fill and taps left out: the
+grid SRAMs in two
 groups against the east and west edges with the bank slices in their channels, the bitmap SRAM cluster, stream
 pins on the south edge and AHB, clock and scan pins on the north edge. Flip-flops are coloured by unit (blue:
 warp path, orange: ray path, purple: registers and crossings); gates, buffers and clock cells that flat
 synthesis and repair name freely are green with the stream path. Drawn by `scripts/picture_dump.tcl` and
 `scripts/picture.py`; the placement picture of the trial netlist is `doc/images/placement.png`.
 
-**Release 1.0 is signed off.** `signoff run --release` gives SIGNOFF PASS (31 checks, none open) at commit
-2ee14b4 on the layout that `make signoff` built from a clean checkout of commit 62b16e4, whose flow is the
-same, and the project's checks pass on it. `signoff/pending` is empty. How the release came about in steps,
-and what stays weak, is under Status and in `runs/release.rst`.
+**Release 1.0 is signed off.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+4625d62 gave SIGNOFF PASS (30 checks passed; `record` does not apply in a run that renews it), and every project
+check passed. `make release-run` on the same build then gave SIGNOFF PASS with the release bars, 31 checks
+passed and nothing open. `signoff/pending` is empty. The record is `runs/release.rst`; what stays weak is under
+Status.
 
 ## RTL freeze
 
@@ -34,24 +36,24 @@ utilization that the present netlist reaches in them (51.8% in the fourth run).
 
 ## Targets and results
 
-Figures of the release layout, signed off at commit 2ee14b4 on the layout built at 62b16e4 (`runs/release.rst`),
-unless another run is named.
+Figures of the release layout, from the `make signoff` run at commit 4625d62 (`runs/release.rst`), unless
+another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +10.7 ps at SS; hold +9.4 ps (SS), +7.4 ps (TT), +0.4 ps (FF); met | `signoff run`, slack |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +14.5 ps at SS; hold +23.3 ps (SS), +15.5 ps (TT), +8.1 ps (FF); met | `signoff run`, slack |
 | hclk | 500 MHz, asynchronous | met in both modes and all corners | `signoff run`, slack |
-| Port skew | 5% of the period (50 ps) on ASAP7 | 31.6 ps (clk_core) and 12.4 ps (hclk) at SS | `signoff run`, clocks |
-| Clock slew | 60 ps at TT | 42.8 ps | `signoff run`, clocks |
-| SRAM clock offset | 40 to 80 ps ahead of the launching registers | all 12 inside, 44.5 to 69.6 ps | `scripts/clock_report.tcl` |
+| Port skew | 5% of the period (50 ps) on ASAP7 | 31.2 ps (clk_core) and 11.9 ps (hclk) at SS | `signoff run`, clocks |
+| Clock slew | 60 ps at TT | 42.6 ps | `signoff run`, clocks |
+| SRAM clock offset | 40 to 80 ps ahead of the launching registers | all 12 inside, 45.1 to 71.7 ps | `scripts/clock_report.tcl` |
 | Frame interval | 10,000 cycles at 3 degrees of yaw | 8,473 mean over six frames, 8,655 steady state (`bench_frame_cycles`) | bench `+test=workload` |
-| Instances | about 50,000 (estimate) | 69,635 cells after synthesis, 73,806 instances in the final database | `signoff run`, size; `scripts/slvt_share.tcl` |
+| Instances | about 50,000 (estimate) | 69,635 cells after synthesis, 73,832 instances in the final database | `signoff run`, size; `scripts/slvt_share.tcl` |
 | Outline | 1.6 : 1 at 52% starting utilization | core 320.54 x 200.88 um at 51.8%; die 66,662 um2 | RTL freeze, below |
 | Layers | M1 to M7, nothing above | no shape on V7, M8, V8, M9 or V9 in the GDS | `scripts/gds_layers.py` |
 | Strap share | at most 20% of M6 and M7 tracks | M6 18.5%, M7 18.5% (every layer in `doc/track_share.rst`) | `scripts/check_strap_share.tcl` |
 | Static drop | 2% per rail (14 mV) | VDD 9.61 mV (1.37%), VSS 9.53 mV (1.36%) | `signoff run`, ir |
 | Power | SRAMs as the plan (R10) | 83.6 mW in all; grid SRAMs 6.02 to 6.03 mW, bitmap SRAMs 2.82 mW | `signoff run`, power; `scripts/sram_power.py` |
-| SLVT share | at most 25% of instances | 0.33% | `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% of instances | 0.34% | `scripts/slvt_share.tcl` |
 | DRC, LVS, routing | clean | pass; 0 router violations | `signoff run` |
 | Equivalence | final netlist against synthesis and RTL | pass; 24 of 24 gate-level runs pass | `signoff run` |
 
@@ -70,11 +72,11 @@ checks; the integration notes (`doc/integration.rst`); the project's checks, eac
 
 Open or weak:
 
-- The release was signed off in steps, not by one `make signoff`: the flow ran from a clean checkout of 62b16e4,
-  and the sign-off runs on that layout followed at dba62fd and 2ee14b4, which change only the committed views,
-  the record and the needs of three faults (`runs/release.rst`).
-- FF hold is +0.4 ps. Global route still reads hold about 10 ps better than the extracted layout, and the ECO
-  stage repairs only misses, so its 8 ps margin did not apply (`runs/fourth_signoff.rst`, `runs/release.rst`).
+- FF hold is +8.1 ps, the ECO stage's 8 ps margin. Global route still reads hold about 10 ps better than the
+  extracted layout (+9.8 ps against -0.8 ps before the ECO in the release run), so the margin is made by the
+  ECO stage on the routed database, not by the estimate (`runs/fourth_signoff.rst`, `runs/release.rst`).
+- The layout repeats exactly on this machine with these tools (`runs/repeat.rst`); another OpenROAD build or C
+  library may route otherwise, and the committed views would then need renewing from that run.
 - Survivor 97 of the mutants (`ogd_warp_addr.sv:280`) is not killed; `doc/bench.rst` gives the reason.
 
 ## Using the repository
