@@ -91,8 +91,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the
 flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a
-clean clone of commit 0b1382a with an empty HOME passed in 15 minutes 37 seconds on this machine, while a flow
-run shared its cores.
+clean clone of commit bf008da with an empty HOME passed in 19 minutes 48 seconds on this machine.
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
