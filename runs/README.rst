@@ -50,6 +50,8 @@ release sign-off, 4625d62         signoff       +14.5   0         +8.1    -     
 footprint ECO, first patch        eco           +11.5   0         -1.6    -         0          -         ``footprint_eco.rst`` (RSZ-3006)
 footprint ECO, second patch       signoff       +11.7   0         +0.2    -         0          11,298    ``footprint_eco.rst`` (clock slew)
 footprint ECO, 1865d84            signoff       +12.2   0         +7.4    -         0          11,299    ``footprint_eco.rst`` (nets_rerouted)
+footprint ECO, held, 627bf6e      signoff       +15.3   0         +7.2    -         45 shorts  11,299    ``footprint_eco.rst`` (shorts)
+release sign-off, clean, 627bf6e  signoff       +14.5   0         +8.1    -         0          11,194    ``footprint_eco.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

@@ -120,9 +120,52 @@ The miss
 ``nets_rerouted`` is 1,500 against the bound of 1,412, the patch's 1,127 nets and 285 for repair (135 cells,
 the 27 and 108 of release 1.0's ECO rounds, at 2.1 nets a cell). The detailed router tore up and rerouted 373
 release 1.0 nets that the patch did not touch, to reach the new pins, and the bound allows nothing for them.
-It stands in ``signoff/pending`` as the first attempt. The next is to route the patch with every other net held
-as special wiring, so that only the patch's nets change (``signoff help closing``, ECOs). The release bars of
-the ECO configuration were not run, since an open item fails them.
+It stands in ``signoff/pending``. Two attempts have missed it; the release bars of the ECO configuration were
+not run, since an open item fails them.
+
+Second attempt: the other nets held as special nets
+---------------------------------------------------
+
+Commits 309fe88 and 627bf6e routed the patch with every net that kept its wires marked special for the
+route, so that the router would take their wires as fixed shapes and route only the patch's nets (``signoff
+help closing``, ECOs). Three things had to be mended on the way, each seen in a run in the ECO build folder:
+
+- The router read the guides of the marked nets and stopped (``DRT-0218``, guide not connected to design):
+  their guides were kept aside, cleared, and put back after the route.
+- The router computes no access points for the pins of a special net, and crashed writing them back
+  (signal 11 in ``dbITerm::setAccessPoint``): ``pin_access`` ran in the placing session and the route took
+  the kept points (``detailed_route -no_pin_access``) in a session of its own.
+- The router left every marked net with no wire at all (76,102 nets; the first repair round then read hold at
+  -39.4 ps and set out to route 4,654 nets): each wire was copied aside (``dbWire append``) and the copy
+  attached again after the route. A round trip of every wire of release 1.0's final database through such a
+  copy wrote a DEF with every net's routing unchanged.
+
+The patch then routed in 2 minutes with 0 router violations, repair found nothing to do (setup +15.3 ps,
+hold +7.2 ps) and sign-off read ``nets_rerouted`` 1,124. But the layout was broken: ``lvs`` found 45 shorts
+between patch nets and release 1.0 nets, ``drc`` failed six rules (M2.S.6, M3.S.6, M4.S.2, V1.S.3, V4 and
+V5 spacing) and ``routing`` 23 of its rules, all round the new cells. The cause is in the router's reader
+(``io::Parser::updateNetRouting`` in OpenROAD's ``drt``): it decodes a net's regular wiring only for a net
+that is not special, and takes only special wiring from a special net, so the marked nets' wires were never
+obstacles and the patch was routed straight through them. The hold scripts were taken out again
+(dbfa96b), which returns the ECO to the scripts and views of 7bad745.
+
+The same reader marks an ordinary net fixed when its first wire path is encoded as ``FIXED``, and with a fixed
+net present ``FlexDR`` runs even its first passes with ``RipUpMode::INCR``. The third attempt is to re-encode
+the wires of the nets to be held as ``FIXED`` for the patch's route (``dbNet setWireType`` alone was tried: it
+changes what DEF prints, not the encoded paths that the router decodes) and to put the original wires back
+after it. Whether the router then leaves a fixed net's wires alone and keeps its spacing to them has not been
+run; sign-off's ``routing``, ``drc``, ``lvs`` and ``goals`` are what must show it.
+
+The clean-checkout run
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` ran on a checkout with an empty build folder: ``make
+views final`` at def3e12 from 10:03 to 12:04, then the sign-off at 627bf6e (whose release 1.0 files equal
+def3e12's) from 12:04 to 13:52. Release 1.0 was rebuilt byte for byte (``final.def`` md5 4a7afa37, views equal
+to ``views/``) and gave SIGNOFF PASS (30 passed), and every release 1.0 project check passed
+(``integration_sta``: slow setup +108.9 ps, hold +57.0 ps; fast hold +25.5 ps). The ECO part of that run built
+the second attempt and failed as above; its rows were not kept in ``runs/signoff.csv``, which keeps the
+figures of the 7bad745 run.
 
 The picture
 -----------

@@ -23,15 +23,19 @@ Two releases stand in this repository:
   **It is signed off.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 4625d62 gave SIGNOFF
   PASS (30 checks passed; `record` does not apply in a run that renews it), every project check passed, and
   `make release-run` on the same build gave SIGNOFF PASS with the release bars (`runs/release.rst`). On this
-  machine the run recorded in `runs/footprint_eco.rst` built the same layout and views again and gave SIGNOFF
-  PASS once more.
-- **Release 1.1** (ECO scripts, configuration and views at commit 7bad745) adds the ego footprint (EGO_BOX at 0x03C, `doc/spec.rst`, Ray casting)
-  as a functional ECO on the routed release 1.0 database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`).
-  **It is not signed off.** Its sign-off gave 30 checks passed, `equiv`, `frozen`, `slack` and `rebuilt` among
-  them, and every project check passed on the ECO database, but the goal `nets_rerouted` failed: 1,500 nets
-  against 1,412, because the patch's detailed route rerouted 373 untouched neighbours (`signoff/pending`,
-  `runs/footprint_eco.rst`). Its figures come from one build folder that started empty, but from two make runs,
-  not from one whole `make signoff`, and its release bars were not run.
+  machine two later runs from empty build folders, the last at 627bf6e (`runs/footprint_eco.rst`, the
+  clean-checkout run), built the same layout and views again and gave SIGNOFF PASS with every project check
+  passing.
+- **Release 1.1** (ECO scripts, configuration and views at commit 7bad745, unchanged since) adds the ego
+  footprint (EGO_BOX at 0x03C, `doc/spec.rst`, Ray casting) as a functional ECO on the routed release 1.0
+  database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`). **It is not signed off.** Its sign-off
+  gave 30 checks passed, `equiv`, `frozen`, `slack` and `rebuilt` among them, and every project check passed
+  on the ECO database, but the goal `nets_rerouted` failed: 1,500 nets against 1,412, because the patch's
+  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). A second
+  attempt, routing the patch with the other nets marked special, met the goal (1,124) but shorted the patch
+  into those nets, since the router reads no regular wiring of a special net; it was withdrawn. Its figures
+  come from one build folder that started empty, but from two make runs, not from one whole `make signoff`,
+  and its release bars were not run.
 
 `signoff/pending` holds the one open item of release 1.1. What stays weak is under Status.
 
@@ -101,8 +105,9 @@ checks; the integration notes (`doc/integration.rst`); the project's checks, eac
 Open or weak:
 
 - Release 1.1 misses its own goal `nets_rerouted` (1,500 against 1,412): the incremental detailed route of the
-  patch reroutes neighbouring nets, and no attempt has yet held them. Its one-piece `make signoff` from a clean
-  checkout and its release bars have not been run (`runs/footprint_eco.rst`).
+  patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires);
+  holding them as `FIXED` wiring has not been tried. Its one-piece `make signoff` from a clean checkout and its
+  release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
   `flow/eco.sh` and `flow/eco.tcl`, which stay as release 1.0 has them.
