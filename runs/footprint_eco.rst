@@ -120,7 +120,7 @@ The miss
 ``nets_rerouted`` is 1,500 against the bound of 1,412, the patch's 1,127 nets and 285 for repair (135 cells,
 the 27 and 108 of release 1.0's ECO rounds, at 2.1 nets a cell). The detailed router tore up and rerouted 373
 release 1.0 nets that the patch did not touch, to reach the new pins, and the bound allows nothing for them.
-It stands in ``signoff/pending``. Two attempts have missed it; the release bars of the ECO configuration were
+It stands in ``signoff/pending``. Three attempts have missed it; the release bars of the ECO configuration were
 not run, since an open item fails them.
 
 Second attempt: the other nets held as special nets
@@ -149,12 +149,28 @@ that is not special, and takes only special wiring from a special net, so the ma
 obstacles and the patch was routed straight through them. The hold scripts were taken out again
 (dbfa96b), which returns the ECO to the scripts and views of 7bad745.
 
-The same reader marks an ordinary net fixed when its first wire path is encoded as ``FIXED``, and with a fixed
-net present ``FlexDR`` runs even its first passes with ``RipUpMode::INCR``. The third attempt is to re-encode
-the wires of the nets to be held as ``FIXED`` for the patch's route (``dbNet setWireType`` alone was tried: it
-changes what DEF prints, not the encoded paths that the router decodes) and to put the original wires back
-after it. Whether the router then leaves a fixed net's wires alone and keeps its spacing to them has not been
-run; sign-off's ``routing``, ``drc``, ``lvs`` and ``goals`` are what must show it.
+Third attempt: the other nets held as fixed wiring
+--------------------------------------------------
+
+The same reader marks an ordinary net fixed when the first path of its wire is encoded as ``FIXED``, and with
+a fixed net present ``FlexDR`` runs even its first passes with ``RipUpMode::INCR``. ``dbNet setWireType``
+alone changes only what DEF prints, not the encoded paths that the router decodes, and the decoder's
+rectangles cannot be read back from Tcl, so each held net got, for the route, a wire that begins with a
+one-point ``FIXED`` path and goes on with a copy of its own (``dbWire append``); its own wire was kept
+aside to be attached again after the route. The route ran on the placed patch of 309fe88 in the ECO build
+folder, 6 threads. Violations after each pass::
+
+    2975, 529, 465, 249, 172, 133, 128, 119, 109, 99, 98, 98
+
+It stalled at 98 after ten optimization passes and was stopped, so no database came out of it and
+sign-off did not run on it. With every neighbour fixed, the router could not clear the last violations round
+some new pins; which nets they name was not read, since the route wrote no report before it was stopped.
+
+Three attempts have missed the goal, so it stays pending with its best figure, 1,500 from the first attempt,
+the only one that gave a clean layout. What limits it: the new cells sit in gaps between release 1.0's
+cells, and their pins cannot all be reached without moving some neighbouring wires. The way that remains is
+a mix of the two: hold every net as fixed wiring, read the nets that the remaining violations name, free
+those (within the 285 that the bound leaves for repair) and route again.
 
 The clean-checkout run
 ----------------------

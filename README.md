@@ -31,9 +31,10 @@ Two releases stand in this repository:
   database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`). **It is not signed off.** Its sign-off
   gave 30 checks passed, `equiv`, `frozen`, `slack` and `rebuilt` among them, and every project check passed
   on the ECO database, but the goal `nets_rerouted` failed: 1,500 nets against 1,412, because the patch's
-  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). A second
-  attempt, routing the patch with the other nets marked special, met the goal (1,124) but shorted the patch
-  into those nets, since the router reads no regular wiring of a special net; it was withdrawn. Its figures
+  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). Two more
+  attempts held the other nets: marked special, the goal was met (1,124) but the patch shorted into them, since
+  the router reads no regular wiring of a special net; held as `FIXED` wiring, the route stalled at 98
+  violations round the new pins. Both were withdrawn, so the goal stays pending at 1,500. Its figures
   come from one build folder that started empty, but from two make runs, not from one whole `make signoff`,
   and its release bars were not run.
 
@@ -105,9 +106,10 @@ checks; the integration notes (`doc/integration.rst`); the project's checks, eac
 Open or weak:
 
 - Release 1.1 misses its own goal `nets_rerouted` (1,500 against 1,412): the incremental detailed route of the
-  patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires);
-  holding them as `FIXED` wiring has not been tried. Its one-piece `make signoff` from a clean checkout and its
-  release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
+  patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires),
+  and holding them all as `FIXED` wiring left 98 violations that the router could not clear; freeing only the
+  nets that those violations name has not been tried. Its one-piece `make signoff` from a clean checkout and
+  its release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
   `flow/eco.sh` and `flow/eco.tcl`, which stay as release 1.0 has them.
