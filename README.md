@@ -135,9 +135,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's self-test, the four-state run on both releases' RTL, `signoff run --only
-lock,design,bench,coverage,mutants` on both configurations, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a
-clean clone of commit 1865d84 with an empty HOME passed in 1,465 s (24 minutes) on this machine, while layout
-runs shared its cores; the release 1.1 bench, coverage and mutants took about 6 minutes of that.
+lock,design,bench,coverage,mutants` on both configurations, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a clean clone of commit e0cfbf6 with an empty HOME passed in 1,631 s (27 minutes) on this
+machine, with no layout run beside it.
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
