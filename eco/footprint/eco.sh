@@ -1,7 +1,6 @@
 #!/bin/bash
 # The repair rounds of the footprint ECO, as flow/eco.sh runs them for release 1.0, with
-# eco/footprint/repair.tcl in place of flow/eco.tcl and eco/footprint/eco_route.tcl, which holds the
-# nets that the round left alone, in place of flow/eco_route.tcl: extraction, repair, and the incremental route,
+# eco/footprint/repair.tcl in place of flow/eco.tcl: extraction, repair, and the incremental route,
 # in rounds until a round finds no timing miss and no router violation (three at most). A route runs again,
 # three times at most, with the nets of any pin that the router reports without an
 # access point (DRT-1231) added to those it routes.
@@ -14,7 +13,7 @@ route_changed_nets() {
     rm -f "$build/eco_access_nets.txt"
     for attempt in 1 2 3; do
         local log="$build/eco_route_${round}_$attempt.log"
-        if run eco/footprint/eco_route.tcl > "$log" 2>&1; then
+        if run flow/eco_route.tcl > "$log" 2>&1; then
             grep "^eco\|DRT-0199" "$log" | tail -4
             return 0
         fi

@@ -69,27 +69,18 @@ $(FP_FLOW)/patch_placed.odb: $(FP_FLOW)/patch_placed.stamp
 	    || { tail -30 $(FP_FLOW)/patch.log; exit 1; }
 	grep "^patch:" $(FP_FLOW)/patch.log | grep -v "on the clock net of" | tail -8
 
-$(FP_FLOW)/route_held.stamp: FORCE $(FP_FLOW)/patch_placed.odb
-	@$(STAMP) $@ eco/footprint/patch_route.tcl eco/footprint/hold_nets.tcl $(FLOW_LIBRARY) $(FP_FLOW)/patch_placed.stamp
-
-$(FP_FLOW)/route_held.odb: $(FP_FLOW)/route_held.stamp
-	$(FP_RUN) -- openroad -exit -no_init -threads $(FLOW_THREADS) eco/footprint/patch_route.tcl > $(FP_FLOW)/patch_route.log 2>&1 \
-	    || { tail -30 $(FP_FLOW)/patch_route.log; exit 1; }
-	grep "^patch:\|^hold:\|DRT-0199" $(FP_FLOW)/patch_route.log | tail -4
-
-$(FP_FLOW)/route.stamp: FORCE $(FP_FLOW)/route_held.odb
-	@$(STAMP) $@ eco/footprint/patch_free.tcl eco/footprint/hold_nets.tcl $(FLOW_LIBRARY) $(FP_FLOW)/route_held.stamp
+$(FP_FLOW)/route.stamp: FORCE $(FP_FLOW)/patch_placed.odb
+	@$(STAMP) $@ eco/footprint/patch_route.sh eco/footprint/held_check.tcl eco/footprint/held_route.tcl \
+	    eco/footprint/patch_finish.tcl eco/footprint/hold_nets.tcl $(FLOW_LIBRARY) $(FP_FLOW)/patch_placed.stamp
 
 $(FP_FLOW)/route.odb: $(FP_FLOW)/route.stamp
-	$(FP_RUN) -- openroad -exit -no_init -threads $(FLOW_THREADS) eco/footprint/patch_free.tcl > $(FP_FLOW)/patch_free.log 2>&1 \
-	    || { tail -30 $(FP_FLOW)/patch_free.log; exit 1; }
-	grep "^patch:\|^hold:\|DRT-0199" $(FP_FLOW)/patch_free.log | tail -6
+	$(FP_RUN) -- eco/footprint/patch_route.sh
 
 # repair rounds on the extracted wires, as in release 1.0
 footprint-eco: $(FP_FLOW)/eco.odb
 
 $(FP_FLOW)/eco.stamp: FORCE $(FP_FLOW)/route.odb
-	@$(STAMP) $@ eco/footprint/eco.sh eco/footprint/repair.tcl eco/footprint/eco_route.tcl eco/footprint/hold_nets.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco_route.tcl \
+	@$(STAMP) $@ eco/footprint/eco.sh eco/footprint/repair.tcl flow/extract.tcl flow/eco_extract.tcl flow/eco_route.tcl \
 	    scripts/nets_of_pins.tcl flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FP_FLOW)/route.stamp
 
 $(FP_FLOW)/eco.odb: $(FP_FLOW)/eco.stamp

@@ -12,6 +12,13 @@
 #   release 1.0's final database through such a copy wrote a DEF with every net's routing unchanged.
 # - The router computes no access points for a held net's pins, so the route takes those kept in the
 #   database (detailed_route -no_pin_access), which pin_access wrote in an earlier session.
+# - The router sees no violation between two fixed shapes, so a held wire that crosses a new cell's pin
+#   or obstruction stays in the layout, and it missed corner spacing between held vias and new wires.
+#   The router's checker (drt::check_drc), run on the database with every net ordinary, sees both:
+#   the stage frees the held nets that it names beside a patch net or a new cell, and routes again.
+# - The router keeps the design that it first read in a session: a check or a route after another in
+#   the same session works on the old design, not on the database. Each check and each route runs in a
+#   session of its own (eco/footprint/patch_route.sh).
 #
 # A wire's segments and vias come from dbWirePathItr, which gives each segment with its width and end
 # extensions. It leaves out the rectangles that the router adds for minimum area (RECT in DEF), so
@@ -141,44 +148,76 @@ proc release_held_nets {held} {
     return $rewritten
 }
 
-# the names of the signal nets that have no wires: those that the next route routes
-proc unrouted_nets {} {
-    set names {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-            lappend names [$net getName]
+# the names of the instances that are not in release 1.0's layout: every instance not named in the
+# list of start cells that eco/footprint/patch.tcl wrote
+proc new_instances {start_cells_file} {
+    set in [open $start_cells_file]
+    set start [dict create]
+    foreach name [split [read $in] \n] {
+        dict set start $name 1
+    }
+    close $in
+    set new [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $start [$inst getName]]} {
+            dict set new [$inst getName] 1
         }
     }
-    return $names
+    return $new
 }
 
-# the count of violations in a router's violation report (detailed_route -output_drc), and the nets
-# that they name apart from those in skip; a report whose violations and source lines do not pair,
-# or that names a net the database lacks, stops the stage
-proc violation_nets {report skip} {
-    set skipped [dict create]
-    foreach name $skip {
-        dict set skipped $name 1
-    }
+# The router's checker over the whole die (drt::check_drc), written to report: the first call of the
+# router in its session. In the first run of the held route, the router's report came down to none,
+# and the checker then found 290 violations on the patch's nets or new cells in the layout.
+proc check_die {report} {
+    drt::check_drc_cmd $report 0 0 0 0 DRC
+}
+
+# Reads a checker or router report: the count of violations, the count of those that name a net in
+# `routed` (a dict) or a new instance (a dict), and the other nets that those name. A report whose
+# violations and source lines do not pair, or that names a net or instance the database lacks,
+# stops the stage. The violations that name neither stand in release 1.0's layout too.
+proc relevant_violations {report routed new_insts} {
+    set block [ord::get_db_block]
     set in [open $report]
-    set named [dict create]
     set violations 0
     set srcs 0
+    set relevant 0
+    set named [dict create]
     while {[gets $in line] >= 0} {
         if {[regexp {^\s*violation type:} $line]} {
             incr violations
-        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            incr srcs
-            foreach source [split [string trim $sources]] {
-                if {![regexp {^net:(.+)$} $source -> name]} {
-                    continue
-                }
-                if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        incr srcs
+        set nets {}
+        set touches 0
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                if {[$block findNet $name] eq "NULL"} {
                     error "hold: no net $name of $report"
                 }
-                if {![dict exists $skipped $name]} {
-                    dict set named $name 1
+                if {[dict exists $routed $name]} {
+                    set touches 1
+                } else {
+                    lappend nets $name
                 }
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                if {[$block findInst $name] eq "NULL"} {
+                    error "hold: no instance $name of $report"
+                }
+                if {[dict exists $new_insts $name]} {
+                    set touches 1
+                }
+            }
+        }
+        if {$touches} {
+            incr relevant
+            foreach name $nets {
+                dict set named $name 1
             }
         }
     }
@@ -186,34 +225,14 @@ proc violation_nets {report skip} {
     if {$violations != $srcs} {
         error "hold: $report has $violations violations and $srcs source lines"
     }
-    puts "hold: $violations violations in $report name [dict size $named] held nets"
-    return [list $violations [dict keys $named]]
+    puts "hold: $violations violations in $report, $relevant of them on routed nets or new cells, naming [dict size $named] other nets"
+    return [list $violations $relevant [dict keys $named]]
 }
 
-# The router, with every other net held, may leave violations where a new pin cannot be reached
-# round a held wire. Each round frees the held nets that the last route's violations name, so that the
-# router may move them, and routes again with the rest held: at most `rounds` rounds, each with its
-# report in report_base_N.rpt. `routed` names the nets that the route routes. Returns the freed nets,
-# the violations left and the report of the last route.
-set ::held_route_command detailed_route
-proc free_and_route {routed report report_base rounds} {
-    set freed {}
-    for {set round 1} {$round <= $rounds} {incr round} {
-        lassign [violation_nets $report [concat $routed $freed]] violations named
-        if {$violations == 0} {
-            return [list $freed 0 $report]
-        }
-        if {[llength $named] == 0} {
-            puts "hold: the $violations violations of $report name no held net"
-            return [list $freed $violations $report]
-        }
-        lappend freed {*}$named
-        puts "hold: round $round frees [llength $named] held nets, [llength $freed] in all"
-        set held [hold_routed_nets [concat $routed $freed]]
-        set report ${report_base}_$round.rpt
-        $::held_route_command -no_pin_access -output_drc $report -droute_end_iter 64 -verbose 1
-        puts "hold: [llength $held] held nets given back their wires, [release_held_nets $held] of them rewritten by the router"
+proc names_dict {names} {
+    set out [dict create]
+    foreach name $names {
+        dict set out $name 1
     }
-    lassign [violation_nets $report {}] violations named
-    return [list $freed $violations $report]
+    return $out
 }

@@ -200,7 +200,4 @@ set out [open $build_dir/eco_nets.txt w]
 puts $out [join [dict keys $touched] \n]
 close $out
 figures repaired
-# access points for the changed pins, kept in the database for the round's route
-# (eco/footprint/eco_route.tcl), which holds the other nets
-pin_access
 save_stage eco_placed
