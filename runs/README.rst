@@ -52,6 +52,8 @@ footprint ECO, second patch       signoff       +11.7   0         +0.2    -     
 footprint ECO, 1865d84            signoff       +12.2   0         +7.4    -         0          11,299    ``footprint_eco.rst`` (nets_rerouted)
 footprint ECO, held, 627bf6e      signoff       +15.3   0         +7.2    -         45 shorts  11,299    ``footprint_eco.rst`` (shorts)
 release sign-off, clean, 627bf6e  signoff       +14.5   0         +8.1    -         0          11,194    ``footprint_eco.rst``
+footprint ECO, swires, c5d6f6b    signoff       +13.8   0         +6.3    -         82 shorts  11,299    ``footprint_eco.rst`` (shorts)
+footprint ECO, checked, 9502dbf   route         -       -         -       -         -          -         ``footprint_eco.rst`` (DRT-1231)
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

@@ -172,6 +172,77 @@ cells, and their pins cannot all be reached without moving some neighbouring wir
 a mix of the two: hold every net as fixed wiring, read the nets that the remaining violations name, free
 those (within the 285 that the bound leaves for repair) and route again.
 
+Fourth attempt: the other nets held as special wiring, checked by the router's checker
+--------------------------------------------------------------------------------------
+
+The router reads a special net's special wiring (``dbSWire``, SPECIALNETS in DEF) as fixed shapes of that
+net, where it ignored the regular wire of a special net in the second attempt. So each held net now becomes,
+for the route, a special net whose shapes are special wires (``signoff help closing``, ECOs):
+``eco/footprint/hold_nets.tcl`` copies the segments, with their widths and end extensions, and the vias from
+``dbWirePathItr``, and the rectangles that the router adds for minimum area (``RECT`` in DEF), which that
+iterator leaves out, from the wire's encoding, with their layer and point from ``dbWireDecoder``. Two checks
+ran once on the placed patch in a scratch session, not in the flow: with its 76,102 held nets turned into
+1,623,056 special shapes (33 s), KLayout read the same merged shapes on every layer from that DEF as from the
+DEF of the database before (M1 to M7 and V1 to V6, empty XOR); and the DEF written after the nets were given
+back their wires was byte for byte that of the database before (md5 5e368468).
+
+**First run (c5d6f6b).** The held route stopped after 14 passes at 86 router violations (1,798, 685, 638, 275,
+161, 147, 139, 131, 126, 112, 99, 94, 94, 86; 15.8 minutes on 6 threads); the 66 held nets that those named
+were freed and the patch routed again with the rest held, down to 0 violations in 4.2 minutes. Two builds of
+that commit wrote the same ``final.def`` (md5 ea1009b0). Sign-off (``build/signoff/footprint-early``, not
+recorded) read ``nets_rerouted`` 1,188, within the bound, with setup +13.8 ps and hold +6.3 ps, but failed
+``lvs`` (82 shorts), ``routing`` (188 shorts and 89 spacing items on M2 and M3) and ``drc`` (M3.S.6, four
+corner-to-corner spacings). The router's checker (``drt::check_drc``) on the final database found 290
+violations that name a patch net or a new cell. Read one by one, they were of two kinds:
+
+- a held wire across a new cell's pin or obstruction on M2 (the new scan flip-flops have both there), for
+  example ``_056915_`` along the SE pin of ``u_ctrl.bank_ego_box[0]_reg``: two fixed shapes, between which
+  the router reports nothing;
+- corner spacing between a held via's M3 enclosure and a new wire, which the router's route did not flag and
+  its checker does.
+
+The checker also reads 350 violations on release 1.0's own final database, none of them a short, where
+sign-off passes; so only violations that name a patch net, a freed net or a new cell are counted here.
+
+A fix tried on the way failed in a way worth noting: with the checker and the route in one session, the
+route worked on the design that the checker had read, with every net ordinary (the router reads the design
+once a session), so nothing was held (566,192 um of wire in the router's first pass, against 18,396 um
+held). Each check and each route now runs in a session of its own.
+
+**Second run (9502dbf).** ``eco/footprint/patch_route.sh``:
+
+1. the checker on the placed patch names the release 1.0 nets whose wires break a rule with a new cell
+   (303 of its 652 violations name a patch net or a new cell; 147 nets), and they stay free, with their
+   wires;
+2. the held route, 14 passes, with those free;
+3. rounds: the checker over the whole die; the other nets that the violations on routed nets or new cells
+   name are freed, access points are computed again (``pin_access``, since a held route leaves some pins of
+   the nets it frees without one: ``DRT-1231`` stopped the first try of this run), and the patch is routed
+   again with the rest held; at most three rounds;
+4. fillers and supply connections give ``route.odb``.
+
+The repair rounds were to route as release 1.0's do (``flow/eco_route.tcl``), without holding, since the
+checker loop needs sessions of their own; the first repair round of every ECO run so far had nothing to
+repair.
+
+In the run, step 1 freed 147 nets; the held route went 2,331, 949, 842, 261, 146, 117, 114, 105, 96, 91, 81,
+81, 68, 66, 66 (14.4 minutes); the first round's check found 107 of its 456 violations on routed nets or new
+cells, naming 68 more nets. The first try of that round had no ``pin_access`` and stopped on ``DRT-1231``
+(``u_ray.gen_walker[0].u_walker.return_data[115]_reg/SE`` without an access point; its net
+``scan_en_tree_0_net_402`` was one of the 147). The second try ran ``pin_access`` in the check session, which
+reported no pin without an access point (``stdCellPinNoAp = 0``), and the route stopped on the same pin
+again. Why the router finds no access point that ``pin_access`` reports was not found out; the run gave no
+routed database, and sign-off did not run on it. Its scripts are in 9502dbf and were taken out of the flow
+again in the commit that follows it, which returns ``eco/footprint/`` to the scripts and views of 7bad745.
+
+The fourth attempt thus gave a layout within the bound (1,188) that is not clean, and no clean one. The goal
+stays pending at 1,500. What limits it, as far as these runs read it: the new cells sit under release 1.0
+wires, so at least the 147 nets whose wires cross them must move, and the router, with the rest held, routes
+blind to conflicts between held and fixed shapes and stopped on a pin access that it could not use; a sum of
+1,124 patch nets and 147 such nets is 1,271, within the bound, so the bound is not out of reach by count.
+What remains untried: find why the router does not take that pin's stored access point, and route a net
+that it names so with its wires destroyed, as release 1.0's ECO stage does on DRT-1231.
+
 The clean-checkout run
 ----------------------
 
@@ -196,6 +267,8 @@ Not checked
 -----------
 
 - The release bars (``--release``) of ``signoff/gunsan_ogd_footprint.toml``: not run, because of the open goal.
+- The fourth attempt's scratch checks (the special wires against the wires, and the round trip) ran once
+  outside the flow; their scripts are not in the repository.
 - One whole ``make signoff`` from a clean checkout that builds and signs off both releases: not run in one
   piece, as said above.
 

@@ -26,15 +26,18 @@ Two releases stand in this repository:
   machine two later runs from empty build folders, the last at 627bf6e (`runs/footprint_eco.rst`, the
   clean-checkout run), built the same layout and views again and gave SIGNOFF PASS with every project check
   passing.
-- **Release 1.1** (ECO scripts, configuration and views at commit 7bad745, unchanged since) adds the ego
+- **Release 1.1** (ECO scripts, configuration and views as at commit 7bad745, to which they returned after the trials of c5d6f6b and 9502dbf) adds the ego
   footprint (EGO_BOX at 0x03C, `doc/spec.rst`, Ray casting) as a functional ECO on the routed release 1.0
   database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`). **It is not signed off.** Its sign-off
   gave 30 checks passed, `equiv`, `frozen`, `slack` and `rebuilt` among them, and every project check passed
   on the ECO database, but the goal `nets_rerouted` failed: 1,500 nets against 1,412, because the patch's
-  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). Two more
+  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). Three more
   attempts held the other nets: marked special, the goal was met (1,124) but the patch shorted into them, since
   the router reads no regular wiring of a special net; held as `FIXED` wiring, the route stalled at 98
-  violations round the new pins. Both were withdrawn, so the goal stays pending at 1,500. Its figures
+  violations round the new pins; held as special wires (c5d6f6b), the goal was met (1,188) but 82 shorts
+  stood where held wires cross the new cells, which the router does not see, and the rounds that free what the
+  router's checker names (9502dbf) stopped on a pin without an access point (DRT-1231). All three were
+  withdrawn, so the goal stays pending at 1,500. Its figures
   come from one build folder that started empty, but from two make runs, not from one whole `make signoff`,
   and its release bars were not run.
 
@@ -107,8 +110,10 @@ Open or weak:
 
 - Release 1.1 misses its own goal `nets_rerouted` (1,500 against 1,412): the incremental detailed route of the
   patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires),
-  and holding them all as `FIXED` wiring left 98 violations that the router could not clear; freeing only the
-  nets that those violations name has not been tried. Its one-piece `make signoff` from a clean checkout and
+  holding them all as `FIXED` wiring left 98 violations that the router could not clear, and holding them as
+  special wires left shorts with the new cells that only the router's checker sees; freeing the 147 nets that
+  the checker names against the new cells and routing in checked rounds stopped on DRT-1231, and why the
+  router finds no access point there, where `pin_access` reports none missing, is not known. Its one-piece `make signoff` from a clean checkout and
   its release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
