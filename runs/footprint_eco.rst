@@ -231,8 +231,10 @@ cells, naming 68 more nets. The first try of that round had no ``pin_access`` an
 (``u_ray.gen_walker[0].u_walker.return_data[115]_reg/SE`` without an access point; its net
 ``scan_en_tree_0_net_402`` was one of the 147). The second try ran ``pin_access`` in the check session, which
 reported no pin without an access point (``stdCellPinNoAp = 0``), and the route stopped on the same pin
-again. Why the router finds no access point that ``pin_access`` reports was not found out; the run gave no
-routed database, and sign-off did not run on it. Its scripts are in 9502dbf and were taken out of the flow
+again. Read afterwards with odb, the pin holds one preferred access point in the placed patch and in the
+database of the held route, so the router had a point and did not take it; which shape made it refuse the
+point (a held wire over it is one guess) was not read. The run gave no routed database, and sign-off did not
+run on it. Its scripts are in 9502dbf and were taken out of the flow
 again in the commit that follows it, which returns ``eco/footprint/`` to the scripts and views of 7bad745.
 
 The fourth attempt thus gave a layout within the bound (1,188) that is not clean, and no clean one. The goal

@@ -112,8 +112,8 @@ Open or weak:
   patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires),
   holding them all as `FIXED` wiring left 98 violations that the router could not clear, and holding them as
   special wires left shorts with the new cells that only the router's checker sees; freeing the 147 nets that
-  the checker names against the new cells and routing in checked rounds stopped on DRT-1231, and why the
-  router finds no access point there, where `pin_access` reports none missing, is not known. Its one-piece `make signoff` from a clean checkout and
+  the checker names against the new cells and routing in checked rounds stopped on DRT-1231, on a pin that
+  holds a stored access point; why the router refused it is not known. Its one-piece `make signoff` from a clean checkout and
   its release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
