@@ -60,14 +60,21 @@ $(FP_FLOW)/cut.tcl: $(FP_FLOW)/cut.stamp
 # the patch on the routed release 1.0 database, legalized and routed incrementally
 footprint-patch: $(FP_FLOW)/route.odb
 
-$(FP_FLOW)/route.stamp: FORCE $(FP_FLOW)/cut.tcl
+$(FP_FLOW)/patch_placed.stamp: FORCE $(FP_FLOW)/cut.tcl
 	@$(STAMP) $@ eco/footprint/patch.tcl flow/scan.tcl $(FLOW_LIBRARY) $(FP_FLOW)/cut.tcl $(FLOW_DIR)/final.stamp
 
-$(FP_FLOW)/route.odb: $(FP_FLOW)/route.stamp
+$(FP_FLOW)/patch_placed.odb: $(FP_FLOW)/patch_placed.stamp
 	$(FP_RUN) FP_START=$(FLOW_DIR)/final.odb FP_PATCH=$(FP_FLOW)/cut.tcl FP_SYNC_LIST=$(FLOW_DIR)/synth_sync.txt \
 	    -- openroad -exit -no_init -threads $(FLOW_THREADS) eco/footprint/patch.tcl > $(FP_FLOW)/patch.log 2>&1 \
 	    || { tail -30 $(FP_FLOW)/patch.log; exit 1; }
-	grep "^patch:\|DRT-0199" $(FP_FLOW)/patch.log | tail -8
+	grep "^patch:" $(FP_FLOW)/patch.log | grep -v "on the clock net of" | tail -8
+
+$(FP_FLOW)/route.stamp: FORCE $(FP_FLOW)/patch_placed.odb
+	@$(STAMP) $@ eco/footprint/patch_route.sh eco/footprint/held_check.tcl eco/footprint/held_route.tcl \
+	    eco/footprint/patch_finish.tcl eco/footprint/hold_nets.tcl $(FLOW_LIBRARY) $(FP_FLOW)/patch_placed.stamp
+
+$(FP_FLOW)/route.odb: $(FP_FLOW)/route.stamp
+	$(FP_RUN) -- eco/footprint/patch_route.sh
 
 # repair rounds on the extracted wires, as in release 1.0
 footprint-eco: $(FP_FLOW)/eco.odb

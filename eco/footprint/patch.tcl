@@ -422,14 +422,7 @@ puts $out [join [dict keys $touched] \n]
 close $out
 puts "patch: [dict size $touched] nets to route, $removed of them had wires"
 
-set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : 6}]
-set_thread_count $route_threads
-set start [clock seconds]
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-puts "patch: detailed route took [expr {([clock seconds] - $start) / 60.0}] minutes"
-set_thread_count $threads
-
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement
-save_stage route
+# access points for the new pins, kept in the database: the patch's route reads them (-no_pin_access),
+# since the router computes none for the pins of a held net
+pin_access -verbose 1
+save_stage patch_placed
