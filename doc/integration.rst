@@ -257,9 +257,10 @@ routed release 1.0 database. For chip integration it changes the following, and 
 - The LEF abstract is unchanged: ``eco/footprint/views/gunsan_ogd.lef`` equals ``views/gunsan_ogd.lef`` byte for
   byte. Pins, their order and layers, the outline, the power grid and its straps are those of release 1.0.
 - The timing models are renewed in ``eco/footprint/views/`` (slow, typical and fast), with the same pins and
-  arcs. Against the port budgets they give, at slow, typical and fast, setup +108.3, +206.6 and
-  +263.1 ps and hold +54.1, +33.6 and +22.6 ps (``make footprint-integration-sta``, the run of
-  ``runs/footprint_eco.rst``), against +108.9, +207.2, +263.6 and +57.0, +36.7, +25.5 ps for release 1.0.
+  arcs. Against the port budgets they give, at slow, typical and fast, setup +108.4, +206.6 and
+  +263.2 ps and hold +54.3, +33.7 and +22.6 ps (``make footprint-integration-sta`` on the database of the
+  fifth route attempt, ``runs/footprint_eco.rst``), against +108.9, +207.2, +263.6 and +57.0, +36.7, +25.5 ps
+  for release 1.0.
 - Each scan chain is longer by the new flip-flops that it took (86 in all, ``runs/footprint_eco.rst``), so the
   SoC's scan patterns need the new chain lengths from the release 1.1 netlist.
 - The SDC of both modes, the clocks, the resets and the ports are unchanged.

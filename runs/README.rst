@@ -54,6 +54,8 @@ footprint ECO, held, 627bf6e      signoff       +15.3   0         +7.2    -     
 release sign-off, clean, 627bf6e  signoff       +14.5   0         +8.1    -         0          11,194    ``footprint_eco.rst``
 footprint ECO, swires, c5d6f6b    signoff       +13.8   0         +6.3    -         82 shorts  11,299    ``footprint_eco.rst`` (shorts)
 footprint ECO, checked, 9502dbf   route         -       -         -       -         -          -         ``footprint_eco.rst`` (DRT-1231)
+footprint ECO, rounds, ee19217    signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst`` (fifth)
+footprint release bars, 2a6c4c9   signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

@@ -65,8 +65,11 @@ All 32 footprint copies had gone onto one leaf of the writer's clock. ``patch.tc
 more than four new flops on one leaf a copy of the leaf's buffer on the same input net, sixteen flops at
 most for each copy (5 copies), and the ``frozen`` exceptions list the copies.
 
-The run
--------
+The first record run (7bad745)
+------------------------------
+
+This section and the four that follow it describe the route of 7bad745 and the attempts on its goal; the fifth
+attempt, after them, is the route of release 1.1 as it now stands.
 
 The record run used one worktree with an empty build folder. ``make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=10`` started at commit 8a6f26a at 04:31. It rebuilt release 1.0 (its DEF and its four views equal
@@ -120,8 +123,8 @@ The miss
 ``nets_rerouted`` is 1,500 against the bound of 1,412, the patch's 1,127 nets and 285 for repair (135 cells,
 the 27 and 108 of release 1.0's ECO rounds, at 2.1 nets a cell). The detailed router tore up and rerouted 373
 release 1.0 nets that the patch did not touch, to reach the new pins, and the bound allows nothing for them.
-It stands in ``signoff/pending``. Three attempts have missed it; the release bars of the ECO configuration were
-not run, since an open item fails them.
+It stood in ``signoff/pending`` through four attempts, and the release bars of the ECO configuration were
+not run, since an open item fails them. The fifth attempt met it (1,339) and the row was removed.
 
 Second attempt: the other nets held as special nets
 ---------------------------------------------------
@@ -245,9 +248,104 @@ blind to conflicts between held and fixed shapes and stopped on a pin access tha
 What remains untried: find why the router does not take that pin's stored access point, and route a net
 that it names so with its wires destroyed, as release 1.0's ECO stage does on DRT-1231.
 
+Fifth attempt: the checked rounds, with the nets of pins without access routed again
+------------------------------------------------------------------------------------
+
+**Why the router stopped (read in route_held.odb of the 9502dbf run).** ``SDFHx1_ASAP7_75t_L`` has an SE pin
+about 1 um wide, M1 at both ends and an M2 bar between them. In ``u_ray.gen_walker[0].u_walker.return_data[115]_reg``
+it spans x = 158.593 to 159.632 um, and its one access point lies on M1 at x = 159.597 um. The held route had
+routed ``scan_en_tree_0_net_402`` along the pin's M2 bar, from x = 159.600 um eastward. In OpenROAD's
+detailed router (``FlexDRWorker::initNet_term_helper``, read in its public source) a pin that a net's kept
+wire reaches inside a route box, with none of the pin's access points inside that box, raises ``DRT-1231``.
+159.600 um is 40 times 3.99 um, seven gcells of 0.57 um, so the wire on the bar lies in the box east of the
+one that holds the access point. The box size of the router's first pass was inferred from this match, not
+read from the router. So the router did not refuse a point that it had: the point lay in the box beside the
+one that met the pin through the wire.
+
+**The change** (``eco/footprint/patch_route.sh``, ``held_route.tcl``). A held route that stops on
+``DRT-1231`` runs again, three tries at most, with the nets of the named pins free and without their wires,
+so that the router routes them again from their guides. Release 1.0's ECO stage does the same
+(``flow/eco.sh``). Everything else is the 9502dbf scheme: the checker on the placed patch, the held route,
+and rounds of check, ``pin_access`` and held route, each in an OpenROAD session of its own. The repair
+rounds (``eco/footprint/eco.sh``) are those of 7bad745.
+
+**The run** (``make footprint-views`` at ee19217 in the ECO build folder of the earlier attempts, 6 route
+threads; ``patch_route.sh`` took 56 minutes in all):
+
+===========================  =================================================  ===============================
+Step                         Router or checker                                  Nets freed
+===========================  =================================================  ===============================
+check of the placed patch    303 of 652 violations on patch nets or new cells   147
+held route                   66 violations after 15 passes, 14.0 minutes        -
+check, round 1               107 of 456                                         68
+route 1, first try           stopped on ``DRT-1231``, the same SE pin           -
+route 1, second try          ``scan_en_tree_0_net_402`` without wires; 1        1 (already among the 147)
+                             violation after 52 passes, 13.3 minutes
+check, round 2               18 of 367                                          3
+route 2                      0 violations after 5 passes, 3.0 minutes           -
+check, round 3               15 of 364, naming no other net                     -
+===========================  =================================================  ===============================
+
+The runs up to route 1's first try repeat the 9502dbf run figure for figure (the held route went 2,331, 949,
+842, 261, 146, 117, 114, 105, 96, 91, 81, 81, 68, 66, 66 again). The 15 checker violations left
+after round 3 name only nets that the route had already freed: 14 end-of-line and spacing items on M3 of
+one net each (``fp_read__041_`` of the patch and ``clknet_leaf_18_u_ray.gen_walker[0].u_walker.gclk``,
+whose leaf took new flip-flops) and one M4 corner spacing between two freed nets (``_004410_`` and
+``_004415_``). The stage stops there, since freeing more nets cannot help, and leaves them to sign-off. The
+other 349 name only nets that keep release 1.0's wires, with two-net corner spacings on M2 to M4 among them,
+and the checker reads 350 violations in release 1.0's own final database, where sign-off passes.
+217 release 1.0 nets were freed in all. The repair round read setup +13.5 ps and hold +6.3 ps, no router
+violation and nothing to repair, and the views were renewed from the final database.
+
+**Sign-off** of that database (``make footprint-signoff``, ``build/signoff/footprint-a5``, 8 jobs, 22:46 to
+23:27, not recorded) passed every check but ``goals``, and ``goals`` failed only on the pending row, under
+which nothing failed any more::
+
+    PASS  lock, rebuilt (5 of 5), size, structure, design, bench (16 of 16), crossings, coverage, equiv,
+          frozen, lvs, electrical, parasitics, slack (39 of 39), corners, placement, grid, gatesim (24 of
+          24), power, rtl, exceptions, clocks (16 of 16), constrained, sdc, macros, mutants, drc, ir,
+          routing, faults (10 of 10), record
+    FAIL  goals        5 of 6 items passed
+            fail pending/nets_rerouted: nothing fails under the pending row
+                 gunsan_ogd_footprint:goals:nets_rerouted: remove the row
+    goals: cells_moved 0 (at most 0), cells_added 878 (at most 1013), nets_rerouted 1339 (at most 1412)
+
+The row was removed (2a6c4c9), and ``make footprint-release-run SIGNOFF_JOBS=8`` at 2a6c4c9 on the same database
+(``build/signoff/footprint-release``, 23:33 to 00:18) gave::
+
+    PASS  goals        5 of 5 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS gunsan_ogd_footprint: 32 passed; not applicable: antenna, levels
+
+with every other check as in the run before it. ``lvs`` found no short, ``routing`` 0 violations, and ``drc`` passed on the
+139 windows that it drew. Every project check passed on the ECO database: SLVT 0.33% of 74,710 instances, no
+shape above M7, SRAM power within its targets, every SRAM clock 46.2 to 71.7 ps ahead of its launching
+registers, scan shift through 16 chains of 470 to 1,010 flops, the floorplan and strap checks, ``xcheck``,
+``check_views`` (12 checks) and ``integration_sta`` (slow setup +108.4 ps, hold +54.3 ps; typical +206.6 ps,
++33.7 ps; fast +263.2 ps, +22.6 ps).
+
+=====================================  =========================  =========================
+Corner                                 Setup, 1.0 / 1.1 (ps)      Hold, 1.0 / 1.1 (ps)
+=====================================  =========================  =========================
+SS                                     +14.5 / +13.5              +23.3 / +23.3
+TT                                     +178.6 / +178.4            +15.5 / +14.8
+FF                                     +227.4 / +227.9            +8.1 / +6.3
+=====================================  =========================  =========================
+
+Release 1.0 from the sign-off of the clean-checkout run below (``build/signoff/full``), release 1.1 from
+``build/signoff/footprint-a5``; functional mode, ``clk_core``. Cells: 878 added (as in 7bad745), 0 removed, 0
+resized, 0 moved, repair added none. Cell area 11,194 to 11,299 um2, power 83.6 to 83.7 mW, wire 566,115 um.
+The router's time: 14.0, 13.3 (and the 1-minute first try) and 3.0 minutes of held route, against 14.9 minutes
+for the unheld route of 7bad745.
+
 The clean-checkout run
 ----------------------
 
+The record run of release 1.1 is one ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean
+checkout of 2a6c4c9 with an empty build folder, started at 23:27. It had not finished when this was written.
+
+The run before it, for release 1.0 and the second attempt:
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` ran on a checkout with an empty build folder: ``make
 views final`` at def3e12 from 10:03 to 12:04, then the sign-off at 627bf6e (whose release 1.0 files equal
 def3e12's) from 12:04 to 13:52. Release 1.0 was rebuilt byte for byte (``final.def`` md5 4a7afa37, views equal
@@ -261,18 +359,21 @@ The picture
 
 .. image:: footprint_eco.png
 
-The ECO database with the 878 new cells in black (``make footprint-picture``): the bank and register file
+The ECO database with the 878 new cells in black (``make footprint-picture``; drawn again from the fifth
+attempt's database, the same picture byte for byte, since the route moves no cell): the bank and register file
 words in ``u_ctrl`` on the north-west, the core set and the footprint copies beside the bitmap writer, and the
 flags, their cones and the cut gates among the walkers.
 
 Not checked
 -----------
 
-- The release bars (``--release``) of ``signoff/gunsan_ogd_footprint.toml``: not run, because of the open goal.
 - The fourth attempt's scratch checks (the special wires against the wires, and the round trip) ran once
   outside the flow; their scripts are not in the repository.
-- One whole ``make signoff`` from a clean checkout that builds and signs off both releases: not run in one
-  piece, as said above.
+- The 15 checker violations left by the fifth attempt's rounds were read one by one only as far as their
+  kinds, layers and nets (above); sign-off's ``drc``, ``routing`` and ``lvs`` passed on that layout, and
+  ``drc`` draws 139 of the die's 693 windows.
+- The route box size behind ``DRT-1231`` (seven gcells) is inferred from one coordinate, not read from the
+  router.
 
 - The cut's own simulation check is random, not a proof. ``equiv`` of the sign-off is the proof.
 - ``eco/footprint/eco.sh`` and ``repair.tcl`` are copies of ``flow/eco.sh`` and ``flow/eco.tcl``, changed where

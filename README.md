@@ -26,22 +26,21 @@ Two releases stand in this repository:
   machine two later runs from empty build folders, the last at 627bf6e (`runs/footprint_eco.rst`, the
   clean-checkout run), built the same layout and views again and gave SIGNOFF PASS with every project check
   passing.
-- **Release 1.1** (ECO scripts, configuration and views as at commit 7bad745, to which they returned after the trials of c5d6f6b and 9502dbf) adds the ego
-  footprint (EGO_BOX at 0x03C, `doc/spec.rst`, Ray casting) as a functional ECO on the routed release 1.0
-  database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`). **It is not signed off.** Its sign-off
-  gave 30 checks passed, `equiv`, `frozen`, `slack` and `rebuilt` among them, and every project check passed
-  on the ECO database, but the goal `nets_rerouted` failed: 1,500 nets against 1,412, because the patch's
-  detailed route rerouted 373 untouched neighbours (`signoff/pending`, `runs/footprint_eco.rst`). Three more
-  attempts held the other nets: marked special, the goal was met (1,124) but the patch shorted into them, since
-  the router reads no regular wiring of a special net; held as `FIXED` wiring, the route stalled at 98
-  violations round the new pins; held as special wires (c5d6f6b), the goal was met (1,188) but 82 shorts
-  stood where held wires cross the new cells, which the router does not see, and the rounds that free what the
-  router's checker names (9502dbf) stopped on a pin without an access point (DRT-1231). All three were
-  withdrawn, so the goal stays pending at 1,500. Its figures
-  come from one build folder that started empty, but from two make runs, not from one whole `make signoff`,
-  and its release bars were not run.
+- **Release 1.1** (commit 2a6c4c9) adds the ego footprint (EGO_BOX at 0x03C, `doc/spec.rst`, Ray casting) as a
+  functional ECO on the routed release 1.0 database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`).
+  The patch is routed with release 1.0's wiring held as special wires, in rounds that the router's checker
+  steers, and a net whose pin stops the router (DRT-1231) is routed again without its wires
+  (`runs/footprint_eco.rst`, fifth attempt). **Its sign-off passed:** `make footprint-release-run` on the ECO
+  database built at ee19217 (the same scripts and views as 2a6c4c9) gave SIGNOFF PASS with the release bars
+  (32 checks passed), with 1,339 nets rerouted against the bound of 1,412, and every project check passed
+  on that database. That build folder also held the earlier route attempts, and release 1.0's stages in it
+  were reused, so these figures are not yet those of one whole `make signoff` from a clean checkout; that
+  run is the record run of `runs/footprint_eco.rst` (the clean-checkout run), and `runs/signoff.csv` keeps
+  the figures of the last recorded run until it lands. Four earlier route attempts missed the goal
+  `nets_rerouted` (1,500 unheld; the others broke the layout or stopped), as `runs/footprint_eco.rst`
+  describes.
 
-`signoff/pending` holds the one open item of release 1.1. What stays weak is under Status.
+No item is pending. What stays weak is under Status.
 
 ## RTL freeze
 
@@ -79,13 +78,13 @@ another run is named.
 
 The flow and bench figures rest on the typical-only fakeram views, which the SDC derates by 10%.
 
-Release 1.1 against the same targets, from the ECO's sign-off run (`runs/footprint_eco.rst`):
+Release 1.1 against the same targets, from the ECO's sign-off with the release bars (`runs/footprint_eco.rst`, fifth attempt):
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +12.2 ps at SS; hold +7.4 ps worst of SS, TT and FF; met | `signoff run`, slack |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | setup +13.5 ps at SS; hold +23.3 ps (SS), +14.8 ps (TT), +6.3 ps (FF); met | `signoff run`, slack |
 | hclk, port skew, clock slew | as release 1.0 | met in both modes and all corners | `signoff run`, slack and clocks |
-| SRAM clock offset | 40 to 80 ps ahead of the launching registers | all 12 inside | `scripts/clock_report.tcl` |
+| SRAM clock offset | 40 to 80 ps ahead of the launching registers | all 12 inside, 46.2 to 71.7 ps | `scripts/clock_report.tcl` |
 | Frame interval | 10,000 cycles at 3 degrees of yaw | 8,473 mean over six frames (`bench_frame_cycles`) | bench `+test=workload` |
 | Instances | about 50,000 (estimate) | 70,475 cells after synthesis, 74,710 instances in the ECO database | `signoff run`, size; `scripts/slvt_share.tcl` |
 | Layers, straps, drop | as release 1.0 | no shape above M7; M6 and M7 within 20%; `ir` passed | `scripts/gds_layers.py`, `scripts/check_strap_share.tcl`, `signoff run` |
@@ -93,7 +92,7 @@ Release 1.1 against the same targets, from the ECO's sign-off run (`runs/footpri
 | SLVT share | at most 25% of instances | 0.33% | `scripts/slvt_share.tcl` |
 | DRC, LVS, routing | clean | pass; 0 router violations | `signoff run` |
 | Equivalence | ECO netlist against the patched synthesis and RTL | pass; 24 of 24 gate-level runs pass | `signoff run` |
-| ECO goals | no start cell moved; cells and nets within the patch and repair allowance | 0 moved; 878 cells added (at most 1,013); **1,500 nets rerouted (at most 1,412), missed** | `signoff run`, frozen and goals |
+| ECO goals | no start cell moved; cells and nets within the patch and repair allowance | 0 moved; 878 cells added (at most 1,013); 1,339 nets rerouted (at most 1,412); met | `signoff run`, frozen and goals |
 
 ## Status
 
@@ -108,18 +107,17 @@ checks; the integration notes (`doc/integration.rst`); the project's checks, eac
 
 Open or weak:
 
-- Release 1.1 misses its own goal `nets_rerouted` (1,500 against 1,412): the incremental detailed route of the
-  patch reroutes neighbouring nets. Holding them as special nets failed (the router then ignores their wires),
-  holding them all as `FIXED` wiring left 98 violations that the router could not clear, and holding them as
-  special wires left shorts with the new cells that only the router's checker sees; freeing the 147 nets that
-  the checker names against the new cells and routing in checked rounds stopped on DRT-1231, on a pin that
-  holds a stored access point; why the router refused it is not known. Its one-piece `make signoff` from a clean checkout and
-  its release bars have not been run with the 7bad745 scripts (`runs/footprint_eco.rst`).
+- Release 1.1's route holds release 1.0's wiring as special wires, which the router reads as fixed, and
+  the router does not report a violation between two fixed shapes; the stage therefore runs the router's
+  checker over the whole die between routes and frees the nets that it names. Its last round left 15
+  checker violations on nets that it had already freed (end-of-line and spacing items on one net each, one
+  corner spacing on M4), of kinds that the checker also reads in release 1.0's own layout; sign-off's `drc`,
+  `routing` and `lvs` passed (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
   `flow/eco.sh` and `flow/eco.tcl`, which stay as release 1.0 has them.
-- Release 1.1 hold is +7.4 ps at its worst corner, under release 1.0's +8.1 ps, since the ECO repairs hold only
-  under 4 ps.
+- Release 1.1 hold is +6.3 ps at its worst corner (FF), under release 1.0's +8.1 ps, since the ECO repairs
+  hold only under 4 ps.
 - In the release 1.1 bench the five new runs share sign-off runs with release 1.0 runs (twelve at most);
   mutant survivors in release 1.0 logic of the changed modules are listed in `doc/bench.rst`.
 - FF hold is +8.1 ps, the ECO stage's 8 ps margin. Global route still reads hold about 10 ps better than the
@@ -177,7 +175,7 @@ builds again on this machine.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/` | technology derivation, floorplan and power checks, project sign-off scripts |
-| `signoff/` | sign-off configuration, locked limits, bump sources, pending list |
+| `signoff/` | sign-off configuration, locked limits, bump sources |
 | `views/` | committed LEF abstract and timing models of the signed-off layout, generated by `make views` |
 | `eco/footprint/` | release 1.1: RTL and bench patches, the ECO scripts, its design description and its views |
 | `runs/` | run table and records |
