@@ -115,7 +115,10 @@ Open or weak:
   `routing` and `lvs` passed (`runs/footprint_eco.rst`).
 - The ECO's cut rests on a simulation check of 4,096 random states in `eco/footprint/cut.py`; the proof is
   sign-off's `equiv`, which passed. `eco/footprint/eco.sh` and `repair.tcl` are changed copies of
-  `flow/eco.sh` and `flow/eco.tcl`, which stay as release 1.0 has them.
+  `flow/eco.sh` and `flow/eco.tcl`, which stay as release 1.0 has them, and the retry on DRT-1231 in
+  `eco/footprint/patch_route.sh` repeats the shape of theirs; `held_check.tcl` and `held_route.tcl` read
+  their net lists with the same lines. They were left so because a change to them renews the stages of the
+  signed-off ECO database.
 - Release 1.1 hold is +6.3 ps at its worst corner (FF), under release 1.0's +8.1 ps, since the ECO repairs
   hold only under 4 ps.
 - In the release 1.1 bench the five new runs share sign-off runs with release 1.0 runs (twelve at most);
@@ -138,8 +141,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's self-test, the four-state run on both releases' RTL, `signoff run --only
-lock,design,bench,coverage,mutants` on both configurations, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a clean clone of commit e0cfbf6 with an empty HOME passed in 1,631 s (27 minutes) on this
-machine, with no layout run beside it.
+lock,design,bench,coverage,mutants` on both configurations, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. `.ci/run` on a clean clone of commit 2a6c4c9 with an empty HOME passed in 1,623 s (27 minutes) on this
+machine, with a sign-off run and a layout run beside it.
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
