@@ -56,6 +56,7 @@ footprint ECO, swires, c5d6f6b    signoff       +13.8   0         +6.3    -     
 footprint ECO, checked, 9502dbf   route         -       -         -       -         -          -         ``footprint_eco.rst`` (DRT-1231)
 footprint ECO, rounds, ee19217    signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst`` (fifth)
 footprint release bars, 2a6c4c9   signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst``
+both releases, clean, 2a6c4c9     signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

@@ -347,7 +347,13 @@ checkout of 2a6c4c9 with an empty build folder, started at 23:27. By 03:20 it ha
 for byte (``final.def`` md5 4a7afa37), which gave SIGNOFF PASS (30 passed) with every release 1.0 project check
 passing (``integration_sta``: slow setup +108.9 ps, hold +57.0 ps; fast hold +25.5 ps), and had built the
 ECO database again with the same ``final.def`` (md5 1ed4a424) as the database that the fifth attempt's
-sign-off and release bars judged. Its ECO sign-off had not finished when this was written.
+sign-off and release bars judged. Its ECO sign-off then gave::
+
+    SIGNOFF PASS gunsan_ogd_footprint: 31 passed; not applicable: antenna, levels, record
+
+(``record`` does not apply in a run that renews it), every ECO project check passed with the figures of the
+fifth attempt above, and the run ended at 04:18 with exit 0. Both configurations' rows in ``runs/signoff.csv``
+come from this run.
 
 The run before it, for release 1.0 and the second attempt:
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` ran on a checkout with an empty build folder: ``make

@@ -19,11 +19,11 @@ gunsan_ogd_footprint,core_area_um2,64390.9
 gunsan_ogd_footprint,die_area_um2,66662.1
 gunsan_ogd_footprint,excepted_endpoints,1798
 gunsan_ogd_footprint,exceptions,16
-gunsan_ogd_footprint,hold_slack_ns,0.007421
+gunsan_ogd_footprint,hold_slack_ns,0.00627
 gunsan_ogd_footprint,max_delays_ns,1
 gunsan_ogd_footprint,period_ns,1
-gunsan_ogd_footprint,power_mw,83.7453
-gunsan_ogd_footprint,setup_slack_ns,0.012161
+gunsan_ogd_footprint,power_mw,83.7439
+gunsan_ogd_footprint,setup_slack_ns,0.013541
 gunsan_ogd_footprint,synth_cells,70475
 gunsan_ogd_footprint,timed_endpoints,63978
-gunsan_ogd_footprint,wire_length_um,566023
+gunsan_ogd_footprint,wire_length_um,566115

@@ -30,15 +30,14 @@ Two releases stand in this repository:
   functional ECO on the routed release 1.0 database (`eco/footprint/`, `signoff/gunsan_ogd_footprint.toml`).
   The patch is routed with release 1.0's wiring held as special wires, in rounds that the router's checker
   steers, and a net whose pin stops the router (DRT-1231) is routed again without its wires
-  (`runs/footprint_eco.rst`, fifth attempt). **Its sign-off passed:** `make footprint-release-run` on the ECO
-  database built at ee19217 (the same scripts and views as 2a6c4c9) gave SIGNOFF PASS with the release bars
-  (32 checks passed), with 1,339 nets rerouted against the bound of 1,412, and every project check passed
-  on that database. That build folder also held the earlier route attempts, and release 1.0's stages in it
-  were reused, so these figures are not yet those of one whole `make signoff` from a clean checkout; that
-  run is the record run of `runs/footprint_eco.rst` (the clean-checkout run), and `runs/signoff.csv` keeps
-  the figures of the last recorded run until it lands. Four earlier route attempts missed the goal
-  `nets_rerouted` (1,500 unheld; the others broke the layout or stopped), as `runs/footprint_eco.rst`
-  describes.
+  (`runs/footprint_eco.rst`, fifth attempt). **It is signed off.** One `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout of 2a6c4c9 with an empty build folder (23:27 to 04:18) rebuilt release 1.0 byte for
+  byte with SIGNOFF PASS (30 passed) and then built the ECO and gave SIGNOFF PASS for
+  `signoff/gunsan_ogd_footprint.toml` (31 passed), with 1,339 nets rerouted against the bound of 1,412, and
+  every project check of both releases passed; `runs/signoff.csv` holds its figures. `make
+  footprint-release-run` on the same ECO database (equal `final.def`) gave SIGNOFF PASS with the release bars
+  (32 passed). Four earlier route attempts missed the goal `nets_rerouted` (1,500 unheld; the others broke the
+  layout or stopped), as `runs/footprint_eco.rst` describes.
 
 No item is pending. What stays weak is under Status.
 
@@ -78,7 +77,7 @@ another run is named.
 
 The flow and bench figures rest on the typical-only fakeram views, which the SDC derates by 10%.
 
-Release 1.1 against the same targets, from the ECO's sign-off with the release bars (`runs/footprint_eco.rst`, fifth attempt):
+Release 1.1 against the same targets, from the clean-checkout `make signoff` at 2a6c4c9 and the release bars on its database (`runs/footprint_eco.rst`):
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
