@@ -6,10 +6,9 @@ CONFIG := signoff/gunsan_ogd.toml
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: test cases model-test lint ci-signoff ci-footprint ci-flow xcheck picture
+.PHONY: test cases model-test lint ci-signoff ci-flow xcheck picture
 
 include flow/flow.mk
-include eco/footprint/footprint.mk
 
 # reference model and vectors
 model-test:
@@ -33,11 +32,7 @@ ci-flow: place-global
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/place_global.odb --out build/signoff/ci-early
 	$(MAKE) check-floorplan ODB=build/flow/place_global.odb
 
-# the bench of release 1.1 on its patched copy
-ci-footprint: footprint-src
-	signoff run signoff/gunsan_ogd_footprint.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-footprint
-
-test: model-test xcheck footprint-xcheck ci-signoff ci-footprint ci-flow
+test: model-test xcheck ci-signoff ci-flow
 
 # layout picture of the README from the placed database
 picture: $(FLOW_DIR)/place.odb

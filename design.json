@@ -29,38 +29,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "gunsan_ogd_tb",
-    "files": ["tb/gunsan_ogd_tb.sv"],
+    "files": [
+      "tb/gunsan_ogd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases",
+      "tests/cases_footprint"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
       "+test=normal",
       "+test=backpressure +seed=3",
       "+test=framing",
-      "+test=settings",
-      "+test=wall",
-      "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=settings,ego_frames",
+      "+test=wall,ego_corners",
+      "+test=reset_core,ego_reset_core",
+      "+test=reset_ahb,ego_reset_ahb",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=commit",
-      "+test=ahb",
+      "+test=ahb,ego_cells",
       "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ogd_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["An Area Efficient First Order Polynomial Convolution Interpolation for Visual Communication Systems (Moses and Selvathi)"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Area Efficient First Order Polynomial Convolution Interpolation for Visual Communication Systems (Moses and Selvathi)"
+    ]
+  }
 }

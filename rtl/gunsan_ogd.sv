@@ -99,6 +99,7 @@ module gunsan_ogd #(
   logic signed [7:0]  set_clamp_min;
   logic signed [7:0]  set_clamp_max;
   logic signed [7:0]  set_occ_threshold;
+  logic [15:0]        set_ego_box;
   logic [255:0]       set_table;
   logic               set_prev_unknown;
 
@@ -312,6 +313,7 @@ module gunsan_ogd #(
     .fused_pair  (fused_pair),
     .fused_tag   (fused_tag),
     .fused_occ   (fused_occ),
+    .set_ego_box (set_ego_box),
     .half_free   (half_free),
     .ray_valid   (ray_valid),
     .ray_ready   (ray_ready),
@@ -350,6 +352,7 @@ module gunsan_ogd #(
     .set_clamp_min     (set_clamp_min),
     .set_clamp_max     (set_clamp_max),
     .set_occ_threshold (set_occ_threshold),
+    .set_ego_box       (set_ego_box),
     .set_table         (set_table),
     .set_prev_unknown  (set_prev_unknown)
   );

@@ -8,6 +8,7 @@ module ogd_bitmap_writer (
   input  logic [5:0]       fused_pair,
   input  logic             fused_tag,
   input  logic [1:0]       fused_occ,
+  input  logic [15:0]      set_ego_box,
 
   output logic [3:0]       write_request,
   output logic [1:0][6:0]  write_address,
@@ -15,7 +16,8 @@ module ogd_bitmap_writer (
   input  logic [3:0]       write_grant,
 
   output logic             frame_done,
-  output logic             frame_half
+  output logic             frame_half,
+  output logic [1:0][15:0] ego_box_half
 );
 
   logic gclk;
@@ -88,5 +90,17 @@ module ogd_bitmap_writer (
   end
 
   assign frame_half = write_address[1][6];
+
+  // Each half keeps the footprint of the frame written into it. Frame n + 1 loads its set before
+  // frame n's rays start, so a single copy taken at the ray start would be one frame late.
+  logic first_cell;
+
+  assign first_cell = fused_valid & (fused_row == 7'd0) & (fused_pair == 6'd0);
+
+  always_ff @(posedge gclk) begin
+    if (first_cell) begin
+      ego_box_half[fused_tag] <= set_ego_box;
+    end
+  end
 
 endmodule

@@ -17,6 +17,7 @@ module ogd_cdc (
   input  logic [7:0]         bank_decay,
   input  logic [15:0]        bank_clamp,
   input  logic [7:0]         bank_occ_threshold,
+  input  logic [15:0]        bank_ego_box,
   input  logic [15:0]        bank_target_frame,
   input  logic               bank_clear_prev,
   input  logic [255:0]       bank_table,
@@ -41,6 +42,7 @@ module ogd_cdc (
   output logic signed [7:0]  set_clamp_min,
   output logic signed [7:0]  set_clamp_max,
   output logic signed [7:0]  set_occ_threshold,
+  output logic [15:0]        set_ego_box,
   output logic [255:0]       set_table,
   output logic               set_prev_unknown
 );
@@ -142,12 +144,14 @@ module ogd_cdc (
       set_clamp_min <= -8'sd100;
       set_clamp_max <= 8'sd100;
       set_occ_threshold <= 8'sh20;
+      set_ego_box <= 16'd0;
       set_table <= '0;
     end else if (take_delayed) begin
       set_decay <= bank_decay;
       set_clamp_min <= bank_clamp[7:0];
       set_clamp_max <= bank_clamp[15:8];
       set_occ_threshold <= bank_occ_threshold;
+      set_ego_box <= bank_ego_box;
       set_table <= bank_table;
     end
   end

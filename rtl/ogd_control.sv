@@ -32,6 +32,7 @@ module ogd_control (
   output logic signed [7:0]  set_clamp_min,
   output logic signed [7:0]  set_clamp_max,
   output logic signed [7:0]  set_occ_threshold,
+  output logic [15:0]        set_ego_box,
   output logic [255:0]       set_table,
   output logic               set_prev_unknown
 );
@@ -51,6 +52,7 @@ module ogd_control (
   logic [7:0]         bank_decay;
   logic [15:0]        bank_clamp;
   logic [7:0]         bank_occ_threshold;
+  logic [15:0]        bank_ego_box;
   logic [15:0]        bank_target_frame;
   logic               bank_clear_prev;
   logic [255:0]       bank_table;
@@ -84,6 +86,7 @@ module ogd_control (
     .bank_decay         (bank_decay),
     .bank_clamp         (bank_clamp),
     .bank_occ_threshold (bank_occ_threshold),
+    .bank_ego_box       (bank_ego_box),
     .bank_target_frame  (bank_target_frame),
     .bank_clear_prev    (bank_clear_prev),
     .bank_table         (bank_table)
@@ -106,6 +109,7 @@ module ogd_control (
     .bank_decay         (bank_decay),
     .bank_clamp         (bank_clamp),
     .bank_occ_threshold (bank_occ_threshold),
+    .bank_ego_box       (bank_ego_box),
     .bank_target_frame  (bank_target_frame),
     .bank_clear_prev    (bank_clear_prev),
     .bank_table         (bank_table),
@@ -127,6 +131,7 @@ module ogd_control (
     .set_clamp_min      (set_clamp_min),
     .set_clamp_max      (set_clamp_max),
     .set_occ_threshold  (set_occ_threshold),
+    .set_ego_box        (set_ego_box),
     .set_table          (set_table),
     .set_prev_unknown   (set_prev_unknown)
   );

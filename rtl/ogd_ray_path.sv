@@ -11,6 +11,7 @@ module ogd_ray_path #(
   input  logic [5:0]   fused_pair,
   input  logic         fused_tag,
   input  logic [1:0]   fused_occ,
+  input  logic [15:0]  set_ego_box,
   output logic [1:0]   half_free,
 
   output logic         ray_valid,
@@ -26,6 +27,7 @@ module ogd_ray_path #(
   logic [3:0]       write_grant;
   logic             frame_done;
   logic             frame_half;
+  logic [1:0][15:0] ego_box_half;
 
   ogd_bitmap_writer u_writer (
     .clk           (clk),
@@ -36,12 +38,14 @@ module ogd_ray_path #(
     .fused_pair    (fused_pair),
     .fused_tag     (fused_tag),
     .fused_occ     (fused_occ),
+    .set_ego_box   (set_ego_box),
     .write_request (write_request),
     .write_address (write_address),
     .write_data    (write_data),
     .write_grant   (write_grant),
     .frame_done    (frame_done),
-    .frame_half    (frame_half)
+    .frame_half    (frame_half),
+    .ego_box_half  (ego_box_half)
   );
 
   // walker and bank wiring
@@ -148,6 +152,7 @@ module ogd_ray_path #(
       .test_mode    (test_mode),
       .start        (walker_start),
       .half         (walker_half),
+      .ego_box_half (ego_box_half),
       .request      (walker_request[i]),
       .address      (walker_address[i]),
       .grant        (walker_grant[i]),

@@ -30,6 +30,7 @@ module ogd_regs (
   output logic [7:0]         bank_decay,
   output logic [15:0]        bank_clamp,
   output logic [7:0]         bank_occ_threshold,
+  output logic [15:0]        bank_ego_box,
   output logic [15:0]        bank_target_frame,
   output logic               bank_clear_prev,
   output logic [255:0]       bank_table
@@ -51,6 +52,7 @@ module ogd_regs (
   localparam int OCC_THRESHOLD = 12;
   localparam int TARGET_FRAME = 13;
   localparam int FLAGS = 14;
+  localparam int EGO_BOX = 15;
   localparam int MARGIN = 16;
 
   // implemented bits and reset values of the settings
@@ -152,6 +154,21 @@ module ogd_regs (
     end
   end
 
+  // The footprint is kept out of the settings array, so that the ECO on the release 1.0 layout
+  // finds its flip-flops by name.
+  logic [15:0] ego_box;
+  logic [15:0] ego_box_next;
+
+  assign ego_box_next = write_select[EGO_BOX] ? (ego_box & ~lane_mask[15:0]) | (hwdata[15:0] & lane_mask[15:0]) : ego_box;
+
+  always_ff @(posedge register_clock) begin
+    if (!hresetn) begin
+      ego_box <= 16'd0;
+    end else begin
+      ego_box <= ego_box_next;
+    end
+  end
+
   // commit handshake
   logic commit_write;
   logic commit_busy;
@@ -193,6 +210,7 @@ module ogd_regs (
     bank_decay <= settings[DECAY][7:0];
     bank_clamp <= settings[CLAMP][15:0];
     bank_occ_threshold <= settings[OCC_THRESHOLD][7:0];
+    bank_ego_box <= ego_box;
     bank_target_frame <= settings[TARGET_FRAME][15:0];
     bank_clear_prev <= settings[FLAGS][0];
     bank_table <= settings[MARGIN +: 8];
@@ -219,7 +237,8 @@ module ogd_regs (
   // read data, with a write in its data phase merged
   logic [REGISTERS-1:0][31:0] read_value;
 
-  assign read_value = {settings_next[REGISTERS-1:FRAME+1], 16'd0, frame_count, 27'd0, status_next[4:2], commit_busy, status_next[0], 32'd0};
+  assign read_value = {settings_next[REGISTERS-1:EGO_BOX+1], 16'd0, ego_box_next, settings_next[EGO_BOX-1:FRAME+1],
+                       16'd0, frame_count, 27'd0, status_next[4:2], commit_busy, status_next[0], 32'd0};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

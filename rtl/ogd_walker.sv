@@ -8,6 +8,7 @@ module ogd_walker #(
 
   input  logic         start,
   input  logic         half,
+  input  logic [1:0][15:0] ego_box_half,
 
   output logic [3:0]   request,
   output logic [6:0]   address,
@@ -77,6 +78,12 @@ module ogd_walker #(
 
   function automatic logic [1:0] slot_distance(input logic [1:0] slot, input logic [1:0] origin);
     slot_distance = (slot >= origin) ? slot - origin : slot + 2'd3 - origin;
+  endfunction
+
+  // Positions 48 to 63 lie before the ego cell, and their inverted low bits give the distance
+  // less one. Positions 64 to 79 lie at or after it, and their low bits give the distance.
+  function automatic logic footprint_axis(input logic [6:0] position, input logic [3:0] plus, input logic [3:0] minus);
+    footprint_axis = ((position[6:4] == 3'd4) & (position[3:0] <= plus)) | ((position[6:4] == 3'd3) & (~position[3:0] < minus));
   endfunction
 
   logic gclk;
@@ -296,6 +303,33 @@ module ogd_walker #(
     .next_inside  (main_next_inside)
   );
 
+  // The footprint is tested on the current row and column and on their neighbours one step
+  // ahead, and bit 0 of each stepped coordinate picks the result. This keeps the test off the
+  // stepping path.
+  logic [15:0] ego_box;
+  logic [7:0]  row_ahead;
+  logic [7:0]  col_ahead;
+  logic        ego_row_here;
+  logic        ego_row_ahead;
+  logic        ego_col_here;
+  logic        ego_col_ahead;
+  logic        ego_side_row;
+  logic        ego_side_col;
+  logic        ego_next_row;
+  logic        ego_next_col;
+
+  assign ego_box = ego_box_half[frame_half];
+  assign row_ahead = row_negative ? main_row - 8'd1 : main_row + 8'd1;
+  assign col_ahead = col_negative ? main_col - 8'd1 : main_col + 8'd1;
+  assign ego_row_here = footprint_axis(main_row[6:0], ego_box[11:8], ego_box[15:12]);
+  assign ego_row_ahead = footprint_axis(row_ahead[6:0], ego_box[11:8], ego_box[15:12]);
+  assign ego_col_here = footprint_axis(main_col[6:0], ego_box[3:0], ego_box[7:4]);
+  assign ego_col_ahead = footprint_axis(col_ahead[6:0], ego_box[3:0], ego_box[7:4]);
+  assign ego_side_row = (main_side_row[0] ^ main_row[0]) ? ego_row_ahead : ego_row_here;
+  assign ego_side_col = (main_side_col[0] ^ main_col[0]) ? ego_col_ahead : ego_col_here;
+  assign ego_next_row = (main_next_row[0] ^ main_row[0]) ? ego_row_ahead : ego_row_here;
+  assign ego_next_col = (main_next_col[0] ^ main_col[0]) ? ego_col_ahead : ego_col_here;
+
   // cell test stage
   logic       test_valid;
   logic [6:0] test_side_row;
@@ -308,6 +342,8 @@ module ogd_walker #(
   logic [6:0] test_last_col;
   logic [6:0] test_steps;
   logic       test_ready;
+  logic       test_side_ego;
+  logic       test_main_ego;
 
   assign main_advance = run & (~test_valid | test_ready);
 
@@ -338,9 +374,11 @@ module ogd_walker #(
       test_side_row <= main_side_row;
       test_side_col <= main_side_col;
       test_side_valid <= main_side_valid;
+      test_side_ego <= ego_side_row & ego_side_col;
       test_main_row <= main_next_row[6:0];
       test_main_col <= main_next_col[6:0];
       test_main_inside <= main_next_inside;
+      test_main_ego <= ego_next_row & ego_next_col;
       test_last_row <= main_row[6:0];
       test_last_col <= main_col[6:0];
       test_steps <= main_steps + 7'd1;
@@ -378,8 +416,8 @@ module ogd_walker #(
   assign test_ready = test_valid
                     & (~test_side_valid | |(side_match & slot_ready))
                     & (~test_main_inside | |(main_match & slot_ready));
-  assign side_hit = test_side_valid & side_word[{test_side_row[2:0], test_side_col[2:0]}];
-  assign main_hit = test_main_inside & main_word[{test_main_row[2:0], test_main_col[2:0]}];
+  assign side_hit = test_side_valid & ~test_side_ego & side_word[{test_side_row[2:0], test_side_col[2:0]}];
+  assign main_hit = test_main_inside & ~test_main_ego & main_word[{test_main_row[2:0], test_main_col[2:0]}];
   assign finish = run & test_ready & (side_hit | main_hit | ~test_main_inside);
   assign pop_count = slot_distance(main_slot, head);
 

@@ -55,7 +55,7 @@ reason = "rst_core_n is asserted asynchronously and released through the two-sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctrl.bank_target_frame[*]_reg", "u_ctrl.bank_table[*]_reg", "u_ctrl.bank_clear_prev_reg", "u_ctrl.bank_pose_ty[*]_reg", "u_ctrl.bank_pose_tx[*]_reg", "u_ctrl.bank_pose_e[*]_reg", "u_ctrl.bank_pose_d[*]_reg", "u_ctrl.bank_pose_b[*]_reg", "u_ctrl.bank_pose_a[*]_reg", "u_ctrl.bank_occ_threshold[*]_reg", "u_ctrl.bank_decay[*]_reg", "u_ctrl.bank_clamp[*]_reg"]
+from = ["u_ctrl.bank_target_frame[*]_reg", "u_ctrl.bank_table[*]_reg", "u_ctrl.bank_clear_prev_reg", "u_ctrl.bank_pose_ty[*]_reg", "u_ctrl.bank_pose_tx[*]_reg", "u_ctrl.bank_pose_e[*]_reg", "u_ctrl.bank_pose_d[*]_reg", "u_ctrl.bank_pose_b[*]_reg", "u_ctrl.bank_pose_a[*]_reg", "u_ctrl.bank_occ_threshold[*]_reg", "u_ctrl.bank_decay[*]_reg", "u_ctrl.bank_clamp[*]_reg", "u_ctrl.bank_ego_box[*]_reg"]
 reason = "the settings bank of hclk is held from the commit request until its acknowledge; clk_core reads it only under the synchronised commit request (target match) and takes it at a frame start"
 
 [[inserted]]
