@@ -368,8 +368,8 @@ changed modules. They are listed by seed and number with the outcome.
    * - 1/104, 2/25
      - ``ogd_cdc`` line 201, discard and framing status
      - ``!launch`` inverted in ``pending && !launch``
-     - allowed by the interface: a second event of one kind within 16 ``clk_core`` cycles of a launch is lost,
-       and the interface merges events of one kind within 16 cycles
+     - open: a second event of one kind within 16 ``clk_core`` cycles of a launch is lost, where the interface
+       has it wait for the next report of its kind. No run tells the two apart
    * - 3/14, 3/22
      - ``ogd_cdc`` line 195, framing and discard status timers
      - ``timer[1]`` inverted, ``timer[2]`` stuck at 0

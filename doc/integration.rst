@@ -108,8 +108,9 @@ clk_core    1.0 ns       decoder; 10 ns in scan shift; enters at the centre of t
 hclk        2.0 ns       AHB fabric, asynchronous to ``clk_core``; 10 ns in scan shift
 ==========  ===========  ==============================================================================
 
-The SoC must treat the two clocks as asynchronous. Every crossing inside the block goes through a two-stage
-synchroniser or is qualified by one, and is bounded by a 1.0 ns maximum delay.
+Either clock may run at its rated frequency or up to 10% below it, at any phase to the other. The SoC must treat
+the two clocks as asynchronous. Every crossing inside the block goes through a two-stage synchroniser or is
+qualified by one, and is bounded by a 1.0 ns maximum delay.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +169,8 @@ Start-up and commit
    with the identity pose and the reset values of the settings, with a margin table of zeros, and sets
    STATUS[3]. Its set then stays pending and is discarded at the next frame start, setting STATUS[4].
 6. For each later frame ``n``, software commits a set with TARGET_FRAME ``n`` at any time before frame ``n``
-   starts. STATUS[1] (commit busy) is high from an accepted COMMIT until its acknowledge has been seen low again
-   in ``hclk``. A COMMIT while it is high is ignored and sets STATUS[2].
+   starts, once STATUS[1] (commit busy) has fallen after the previous set was taken (interface document, AHB-Lite
+   slave). A COMMIT while it is high is ignored and sets STATUS[2].
 
 A reset of ``clk_core`` alone cuts the open frame and packets. Ingress drops the beats that remain of a cut
 frame until the next ``tuser``, and egress ends any open packet without ``tlast``. The NoC bridge must discard

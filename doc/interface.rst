@@ -48,9 +48,15 @@ Ingress stream
 --------------
 
 A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both high on a rising edge of
-``clk_core``. A frame is 8,192 beats in raster order, row 0 first, 64 beats a row. ``s_axis_tready`` is low
-while ``clk_core`` is in reset and while ingress pads a short frame, and falls when the decoder has no room for
-another beat.
+``clk_core``. A frame is 8,192 beats in raster order, row 0 first, 64 beats a row. A frame starts, for the frame
+counter, FRAME, STATUS and the commit check, in the cycle in which ingress passes its ``tuser`` beat on to
+decode. That is the cycle after the handshake, or later while the decoder is full or the frame before is padded,
+and always before ingress takes the second beat after the ``tuser`` beat.
+
+Ingress holds beats in a two-beat buffer. ``s_axis_tready`` is low while ``clk_core`` is in reset, and falls when
+the decoder has no room for another beat. After a ``tuser`` beat that cuts a frame it is high in one cycle only,
+in which ingress can take the beat after the ``tuser`` beat, and then stays low while ingress pads the frame,
+until the next frame has started.
 
 ==========================================================  =======================================================
 Case                                                        Outcome
@@ -58,10 +64,11 @@ Case                                                        Outcome
 beat without ``tuser`` while no frame is open               dropped (``tready`` high); this includes the rest of a
                                                             frame that was cut by a reset of ``clk_core``
 ``tuser`` at frame position 0                               beat 0 of a new frame
-``tuser`` at frame position 1 to 8,191                      the beat is taken and held; the open frame is completed
-                                                            from that position with empty cells while ``tready`` is
-                                                            low, then the held beat starts the next frame as beat
-                                                            0; framing error set
+``tuser`` at frame position 1 to 8,191                      the beat is taken and held, and so can be the beat
+                                                            after it; the open frame is completed from that
+                                                            position with empty cells, then the held beat starts
+                                                            the next frame as beat 0 when the padding ends; framing
+                                                            error set
 ``tlast`` at a position other than 8,191                    ignored; framing error set
 no ``tlast`` at position 8,191                              the frame ends there all the same; framing error set
 ==========================================================  =======================================================
@@ -101,7 +108,11 @@ Offset   Name            Access  Reset        Fields
                                               as 0
 0x004    STATUS          R/W1C   0            [0] framing error, [1] commit busy (read only), [2] commit
                                               ignored, [3] stale pose, [4] set discarded
-0x008    FRAME           R       0            [15:0] number of the frame last started in ``clk_core``
+0x008    FRAME           R       0 after      [15:0] number of the frame last started in ``clk_core``
+                                 rst_core_n,
+                                 kept
+                                 through
+                                 hresetn
 0x010    POSE_A          R/W     0x00010000   [17:0] ``a``, signed, 16 fraction bits
 0x014    POSE_B          R/W     0            [17:0] ``b``
 0x018    POSE_D          R/W     0            [17:0] ``d``
@@ -165,9 +176,13 @@ footprint of the rays of frame ``n`` (release 1.1)     the footprint in force fo
 A read returns what the register holds after the edge that ends its address phase, so it includes a write in
 its data phase and a status event in that cycle, and a read of STATUS right after a W1C write shows the bits
 cleared. STATUS[1] is high from an accepted COMMIT until the acknowledge of that commit has been seen low again
-in ``hclk``. FRAME, STATUS[0], STATUS[3] and STATUS[4] are synchronised from ``clk_core``. A single event shows
-within four ``hclk`` cycles, a repeat of one kind within 16 ``clk_core`` cycles can take eight, and FRAME lags
-by three to four. Events of one kind within 16 ``clk_core`` cycles merge, and an event in the last few cycles
+in ``hclk``, which is within ten ``hclk`` cycles of the frame start, or of the end of the ``clk_core`` reset, that
+takes or discards the set. FRAME, STATUS[0], STATUS[3] and STATUS[4] are synchronised from ``clk_core``. A single
+event shows within five ``hclk`` cycles of the frame start or the end of the ``clk_core`` reset that raises it, or
+of the cycle in which ingress passes the causing beat on (for a cut frame, the cycle in which it starts the
+padding). Each kind is reported at most once in 16 ``clk_core`` cycles, so an event within 16 cycles after the
+previous report of its kind waits for their end, which can add 16 ``clk_core`` cycles, and events that wait
+together merge. FRAME lags the frame start by three to four ``hclk`` cycles. An event in the last few cycles
 before a reset of ``clk_core`` can go unreported. A frame that discards a set also uses the identity pose, so it
 sets both STATUS[3] and STATUS[4].
 

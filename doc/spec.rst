@@ -4,9 +4,9 @@ gunsan-ogd specification
 gunsan-ogd decodes the bird's-eye-view detection head of the NPU into a fused occupancy grid. A frame of
 128 x 128 cells arrives on a 256-bit AXI4-Stream, two cells per beat. Each cell is decoded into a class, a
 height bin and a measurement log-odds, and is fused with the previous grid after that grid has been warped
-by the ego motion. The fused grid is stored for the next frame and leaves on a 128-bit AXI4-Stream. Four ray
-walkers then cast 360 rays through an occupancy bitmap of the frame and return one record per ray on the same
-stream. A 32-bit AHB-Lite slave carries the pose, decay, limits, thresholds and margin table.
+by the ego motion. The fused grid is stored for the next frame and leaves on a 128-bit AXI4-Stream. Three ray
+walkers (NUM_WALKERS) then cast 360 rays through an occupancy bitmap of the frame and return one record per ray
+on the same stream. A 32-bit AHB-Lite slave carries the pose, decay, limits, thresholds and margin table.
 
 The block is one level, ``gunsan_ogd``, implemented flat on ASAP7 with routing on M1 to M7, clocked at
 1.0 GHz (``clk_core``) and 500 MHz (``hclk``). Ports, registers, pin order and reset behaviour are given in
@@ -130,11 +130,12 @@ Framing
 
 A frame starts only on a beat with ``s_axis_tuser``, and beats before it are dropped. Within a frame, a beat
 with ``s_axis_tuser`` at position 1 to 8,191 ends the current frame early: ingress takes that beat into its
-buffer, holds ``s_axis_tready`` low while it completes the current frame from that position with padding beats,
-and then starts the next frame with the buffered beat as beat 0. The next frame starts, for the frame counter
-and the commit check, when the padding ends. A ``s_axis_tlast`` on a beat other than 8,191 is ignored, and a beat 8,191 without
-``tlast`` is taken as the last beat. Each of these cases sets the sticky framing error in STATUS. The bitmap,
-the rays and both egress packets therefore keep their fixed lengths.
+two-beat buffer, which can still take the one beat after it, completes the current frame from that position with
+padding beats, and then starts the next frame with the buffered beat as beat 0. The next frame starts, for the
+frame counter and the commit check, when the padding ends, and ``s_axis_tready`` meanwhile is given in the
+interface document (Ingress stream). A ``s_axis_tlast`` on a beat other than 8,191 is ignored, and a beat 8,191
+without ``tlast`` is taken as the last beat. Each of these cases sets the sticky framing error in STATUS. The
+bitmap, the rays and both egress packets therefore keep their fixed lengths.
 
 Settings and commit
 -------------------
@@ -144,8 +145,8 @@ sets COMMIT. The registers are copied into a transfer bank, which has no reset a
 COMMIT, and a request is raised towards ``clk_core``. A COMMIT while the handshake is busy is ignored and sets
 a status bit.
 
-At the start of frame ``n`` (the cycle in which ingress accepts its ``tuser`` beat), ``clk_core`` looks at the
-synchronised request:
+At the start of frame ``n`` (interface document, Ingress stream), ``clk_core`` looks at the synchronised
+request:
 
 * request high and target frame ``n``: the set is loaded and acknowledged.
 * request high and target passed, ``(n - target) mod 65536`` in 1 to 32,767: the set is discarded,
