@@ -54,8 +54,8 @@ decode. That is the cycle after the handshake, or later while the decoder is ful
 and always before ingress takes the second beat after the ``tuser`` beat.
 
 Ingress holds beats in a two-beat buffer. ``s_axis_tready`` is low while ``clk_core`` is in reset, and falls when
-the decoder has no room for another beat. After a ``tuser`` beat that cuts a frame it is high in one cycle only,
-in which ingress can take the beat after the ``tuser`` beat, and then stays low while ingress pads the frame,
+the decoder has no room for another beat. After a ``tuser`` beat that cuts a frame it is high in at most one
+cycle, in which ingress can take the beat after the ``tuser`` beat, and then stays low while ingress pads the frame,
 until the next frame has started.
 
 ==========================================================  =======================================================
