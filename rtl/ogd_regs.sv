@@ -238,7 +238,7 @@ module ogd_regs (
   logic [REGISTERS-1:0][31:0] read_value;
 
   assign read_value = {settings_next[REGISTERS-1:EGO_BOX+1], 16'd0, ego_box_next, settings_next[EGO_BOX-1:FRAME+1],
-                       16'd0, frame_count, 27'd0, status_next[4:2], commit_busy, status_next[0], 32'd0};
+                       16'd0, frame_count, 27'd0, status_next[4:2], commit_busy || commit_accept, status_next[0], 32'd0};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
