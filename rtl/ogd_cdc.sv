@@ -216,13 +216,22 @@ module ogd_cdc (
     assign status_pulse[kind] = pulse;
   end
 
-  // frame number in Gray code
+  // a reset clears many bits of the gray code at once, and their arrival in hclk is skewed.
+  // frame_hold rises four cycles before that clear and falls at least three cycles after it,
+  // and FRAME reads 0 while hclk sees it high.
+  logic [5:0]  reset_history;
+  logic        frame_hold;
   logic [15:0] frame_gray;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    reset_history <= {reset_history[4:0], rst};
+    frame_hold <= rst || (|reset_history);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history[3]) begin
       frame_gray <= '0;
-    end else if (frame_start) begin
+    end else if (frame_start && !rst) begin
       frame_gray <= frame_number ^ (frame_number >> 1);
     end
   end
@@ -252,6 +261,8 @@ module ogd_cdc (
   assign discard_event = status_sync[2] && !status_seen[2];
 
   logic [15:0] frame_gray_sync;
+  logic        frame_hold_sync;
+  logic [15:0] frame_gray_shown;
 
   ogd_sync #(.WIDTH(16)) u_frame_sync (
     .clk (hclk),
@@ -259,9 +270,17 @@ module ogd_cdc (
     .q   (frame_gray_sync)
   );
 
+  ogd_sync u_frame_hold_sync (
+    .clk (hclk),
+    .d   (frame_hold),
+    .q   (frame_hold_sync)
+  );
+
+  assign frame_gray_shown = frame_hold_sync ? 16'd0 : frame_gray_sync;
+
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      frame_count[bit_index] = ^(frame_gray_sync >> bit_index);
+      frame_count[bit_index] = ^(frame_gray_shown >> bit_index);
     end
   end
 

@@ -44,8 +44,8 @@ reason = "hburst, hprot and hmastlock are ignored (bursts are taken as single tr
 # clock crossings (specification, Settings and commit; Status)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.commit_request_reg", "u_ctrl.u_cdc.acknowledge_reg", "u_ctrl.u_cdc.frame_gray[*]_reg", "u_ctrl.u_cdc.gen_status[*].pulse_reg"]
-reason = "commit request and acknowledge levels, the frame counter in Gray code and the status pulses, each into a two-stage synchroniser"
+from = ["u_ctrl.commit_request_reg", "u_ctrl.u_cdc.acknowledge_reg", "u_ctrl.u_cdc.frame_gray[*]_reg", "u_ctrl.u_cdc.frame_hold_reg", "u_ctrl.u_cdc.gen_status[*].pulse_reg"]
+reason = "commit request and acknowledge levels, the frame counter in Gray code, the hold that covers its clear at a reset of clk_core, and the status pulses, each into a two-stage synchroniser"
 
 [[crossing]]
 scheme = "reset"
