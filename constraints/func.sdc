@@ -80,7 +80,7 @@ set_output_delay {*}$bus_clock -min 0 $bus_scan_out
 # clk_core reset
 # rst_core_n is asserted with no relation to any clock, so it has a bound instead of a port budget
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
-# the reset synchroniser takes the release, so no hold relation exists at the port
+# the reset synchroniser takes both edges, so no hold relation exists at the port
 set_false_path -hold -from [get_ports rst_core_n]
 
 # crossings between clk_core and hclk

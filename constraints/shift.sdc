@@ -37,7 +37,7 @@ set core_clock [at_mean_arrival clk_core]
 set bus_clock [at_mean_arrival hclk]
 
 # scan shift: both resets are held inactive while the chains shift, so the reset
-# synchroniser's bypass carries no edge of rst_core_n and no recovery or removal is timed
+# synchroniser's bypass carries no edge of rst_core_n
 set_case_analysis 1 [get_ports rst_core_n]
 set_case_analysis 1 [get_ports hresetn]
 

@@ -139,8 +139,9 @@ bypassed.
 ==============  ====================================  ===================  =======================================
 Reset           Assertion and release                 Minimum length       Timing at the port
 ==============  ====================================  ===================  =======================================
-``rst_core_n``  asserted asynchronously, released     16 ``clk_core``      bounded to 1.0 ns from the port to the
-                through a two-stage synchroniser      cycles               synchroniser, no budget
+``rst_core_n``  asserted and released                 16 ``clk_core``      bounded to 1.0 ns from the port to the
+                asynchronously, both through a        cycles               synchroniser, no budget
+                two-stage synchroniser
 ``hresetn``     asserted and released synchronously   8 ``hclk`` cycles    AHB input delay, 1.0 ns
                 to ``hclk``
 ==============  ====================================  ===================  =======================================

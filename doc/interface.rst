@@ -190,8 +190,10 @@ hresetn         AHB registers, STATUS, the      8 ``hclk`` cycles    no transfer
 Either reset can be applied alone. After ``rst_core_n`` alone the grid and bitmap contents are kept but the
 first frame reads its previous grid as unknown, and the frame counter restarts at 0. After ``hresetn`` alone
 ``clk_core`` keeps running with the settings that it has loaded. An AHB transfer in the first ``hclk`` cycle
-after ``hresetn`` is released is taken. The ``clk_core`` reset ends at the second rising edge of ``clk_core`` at which ``rst_core_n`` is high.
-``s_axis_tready`` rises right after that edge, and a beat offered in that first cycle is taken.
+after ``hresetn`` is released is taken. The ``clk_core`` reset follows ``rst_core_n`` two rising edges of
+``clk_core`` late, and it ends at the second edge at which ``rst_core_n`` is high. ``s_axis_tready`` rises right
+after that edge, and a beat offered in that first cycle is taken. A release that only one edge sees ends the
+reset for one cycle.
 
 Shared resources
 ----------------

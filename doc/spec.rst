@@ -231,7 +231,7 @@ Units
 ==================  ==========================  ===============================================================
 Unit                Instance                    Function
 ==================  ==========================  ===============================================================
-ogd_reset_sync      u_rst_sync                  release of the ``clk_core`` reset, bypassed in test mode
+ogd_reset_sync      u_rst_sync                  assertion and release of the ``clk_core`` reset, bypassed in test mode
 ogd_ingress         u_ingress                   capture register, frame and beat counters, framing checks, padding
 ogd_decode          u_decode0, u_decode1        argmaxes, free margin, table lookup
 ogd_join            u_join                      measurement FIFO, beat pairing with the warp queue, credits
@@ -372,10 +372,10 @@ Clocking and reset
 asynchronous to it. The SRAM clocks are never gated. Clock gates (ICGx1 in the RTL, sized to ICGx4 by the
 clock tree stage, test enable on ``test_mode``) gate each walker, the bitmap writer, each way of each slice's
 cache, the egress FIFO, the register file, the transfer bank and the core settings, and are forced open while
-their domain is in reset. All registers use synchronous reset. The ``clk_core`` reset is asserted
-asynchronously by the reset synchroniser and released two edges after ``rst_core_n`` rises. ``hresetn`` is
+their domain is in reset. All registers use synchronous reset. The reset synchroniser asserts the ``clk_core``
+reset two edges after ``rst_core_n`` falls and releases it two edges after ``rst_core_n`` rises. ``hresetn`` is
 used directly as the synchronous reset of the ``hclk`` registers.
 
 In scan shift (``scan_en = 1``, ``test_mode = 1``) both clocks run at 100 MHz, the clock gates pass the
-clock, the reset synchroniser is bypassed and the SRAM enables are held off. Every flip-flop but those of the
-reset synchroniser is on one of sixteen scan chains, fourteen in ``clk_core`` and two in ``hclk``.
+clock, the reset synchroniser is bypassed and the SRAM enables are held off. Every flip-flop is on one of
+sixteen scan chains, fourteen in ``clk_core`` and two in ``hclk``.

@@ -1,6 +1,5 @@
 # Scan insertion by odb. Yosys maps every flip-flop to DFFHQN, which has a scan twin
 # (SDFH) with the same D, CLK and QN. The chains therefore invert at every stage.
-# The clk_core reset synchroniser (DFFASRHQN, asynchronous clear) stays off the chains.
 
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {

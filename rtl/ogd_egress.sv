@@ -51,6 +51,10 @@ module ogd_egress #(
   logic               skid_id;
   logic               skid_user;
   logic               output_free;
+  logic               output_valid;
+  logic               output_last;
+  logic               output_id;
+  logic               output_user;
 
   // packer, the fourth beat of a word goes straight into the fifo
   assign grid_write = fused_valid && (&fused_pair[1:0]);
@@ -129,7 +133,7 @@ module ogd_egress #(
   end
 
   // output register at the pins and its skid entry
-  assign output_free = !m_axis_tvalid || m_axis_tready;
+  assign output_free = !output_valid || m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (output_free && (skid_valid || next_valid)) begin
@@ -151,30 +155,37 @@ module ogd_egress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tid <= 1'b0;
-      m_axis_tuser <= 1'b0;
+      output_valid <= 1'b0;
+      output_last <= 1'b0;
+      output_id <= 1'b0;
+      output_user <= 1'b0;
     end else if (skid_valid) begin
       if (output_free) begin
         skid_valid <= 1'b0;
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= skid_last;
-        m_axis_tid <= skid_id;
-        m_axis_tuser <= skid_user;
+        output_valid <= 1'b1;
+        output_last <= skid_last;
+        output_id <= skid_id;
+        output_user <= skid_user;
       end
     end else if (next_valid) begin
       if (output_free) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= next_last;
-        m_axis_tid <= next_id;
-        m_axis_tuser <= next_user;
+        output_valid <= 1'b1;
+        output_last <= next_last;
+        output_id <= next_id;
+        output_user <= next_user;
       end else begin
         skid_valid <= 1'b1;
       end
     end else if (output_free) begin
-      m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end
   end
+
+  // the port is gated with rst, so it goes quiet in the cycle before rst clears the registers
+  // above and no beat leaves at that edge
+  assign m_axis_tvalid = output_valid && !rst;
+  assign m_axis_tlast = output_last && !rst;
+  assign m_axis_tid = output_id && !rst;
+  assign m_axis_tuser = output_user && !rst;
 
 endmodule

@@ -53,7 +53,8 @@ module ogd_ingress #(
   logic                   error_event;
 
   // ready is a copy of the empty skid entry. the reset term is taken after the flop so that
-  // s_axis_tready rises in the first cycle after the reset ends.
+  // s_axis_tready falls in the cycle before rst clears ingress and rises in the first cycle
+  // after the reset ends.
   assign s_axis_tready = ready & !rst;
 
   // capture register at the pins

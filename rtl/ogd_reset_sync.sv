@@ -5,21 +5,17 @@ module ogd_reset_sync (
   output logic rst
 );
 
-  logic meta_n;
-  logic release_n;
+  logic rst_n_sync;
 
-  // asserted asynchronously, released on the second edge with rst_n_async high
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      meta_n <= 1'b0;
-      release_n <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      release_n <= meta_n;
-    end
-  end
+  // assertion and release both take the second edge, so the domain and its ports see rst only
+  // just after a clock edge
+  ogd_sync u_sync (
+    .clk (clk),
+    .d   (rst_n_async),
+    .q   (rst_n_sync)
+  );
 
   // test bypass
-  assign rst = test_mode ? !rst_n_async : !release_n;
+  assign rst = test_mode ? !rst_n_async : !rst_n_sync;
 
 endmodule

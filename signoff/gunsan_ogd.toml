@@ -48,10 +48,9 @@ from = ["u_ctrl.commit_request_reg", "u_ctrl.u_cdc.acknowledge_reg", "u_ctrl.u_c
 reason = "commit request and acknowledge levels, the frame counter in Gray code, the hold that covers its clear at a reset of clk_core, and the status pulses, each into a two-stage synchroniser"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_rst_sync.meta_n_reg", "u_rst_sync.release_n_reg"]
-reason = "rst_core_n is asserted asynchronously and released through the two-stage reset synchroniser of clk_core"
+reason = "rst_core_n is asserted and released with no relation to clk_core, and both edges go through the two-stage synchroniser of the clk_core reset, whose output is the synchronous reset of the domain"
 
 [[crossing]]
 scheme = "qualified"
