@@ -50,6 +50,7 @@ reason = "commit request and acknowledge levels, the frame counter in Gray code,
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
+to = ["u_rst_sync.u_sync.meta_reg"]
 reason = "rst_core_n is asserted and released with no relation to clk_core, and both edges go through the two-stage synchroniser of the clk_core reset, whose output is the synchronous reset of the domain"
 
 [[crossing]]
