@@ -81,3 +81,32 @@ proc microns {value} {
 proc dbu {value} {
     return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
+
+# Bumps stand on a 50 um lattice for each rail. The VSS rows are centred on the die,
+# and the VDD columns lie 1.5 um east of its centre, which evens out the drop at the
+# west and east bitmap SRAMs. The VSS columns lie one strap pair west of the VDD
+# columns, and the VDD rows three strap pitches and one pair above the VSS rows, so
+# that with six strap pitches to a bump pitch every bump sits on a crossing of its own
+# rail's M6 and M7 straps (flow/pdn.tcl).
+set bump_pitch 50.0
+set bump_east 1.5
+set strap_pitch 8.332
+set strap_pair 0.616
+
+proc bump_sites {rail} {
+    set die [[block] getDieArea]
+    set core [[block] getCoreArea]
+    set centre_x [expr {[microns [expr {[$die xMin] + [$die xMax]}]] / 2}]
+    set centre_y [expr {[microns [expr {[$die yMin] + [$die yMax]}]] / 2}]
+    set column [expr {$centre_x + $::bump_east - ($rail eq "VSS" ? $::strap_pair : 0)}]
+    set row [expr {$centre_y + ($rail eq "VDD" ? 3 * $::strap_pitch + $::strap_pair : 0)}]
+    set column [expr {$column - floor(($column - [microns [$core xMin]]) / $::bump_pitch) * $::bump_pitch}]
+    set row [expr {$row - floor(($row - [microns [$core yMin]]) / $::bump_pitch) * $::bump_pitch}]
+    set sites {}
+    for {set x $column} {$x < [microns [$core xMax]]} {set x [expr {$x + $::bump_pitch}]} {
+        for {set y $row} {$y < [microns [$core yMax]]} {set y [expr {$y + $::bump_pitch}]} {
+            lappend sites [list [dbu $x] [dbu $y]]
+        }
+    }
+    return $sites
+}

@@ -6,7 +6,7 @@
 # from its Liberty and 3.2 mW added), 2.8 mW a bitmap SRAM and 40 mW of logic spread
 # over the placed standard cells by area. Before placement only the taps are placed,
 # which spreads the logic current evenly over the rows. The drop at the M5 straps
-# is reported too, against the 10 mV budget above M5 and 4 mV below.
+# is reported too, against the 11.2 mV budget above M5 and 2.8 mV below.
 
 set database [expr {[info exists ::env(DROP_DB)] ? $::env(DROP_DB) : "build/flow/pdn.odb"}]
 set sources_file [expr {[info exists ::env(DROP_SOURCES)] ? $::env(DROP_SOURCES) : "build/flow/gunsan_ogd.sources.toml"}]
@@ -15,8 +15,8 @@ set supply_volts 0.70
 set macro_watts [dict create fakeram7_256x256 6.0e-3 fakeram7_128x64 2.8e-3]
 set logic_watts 40.0e-3
 set limit_mv 14.0
-set upper_limit_mv 10.0
-set lower_limit_mv 4.0
+set upper_limit_mv 11.2
+set lower_limit_mv 2.8
 
 foreach file [list $database $sources_file] {
     if {![file exists $file]} {
