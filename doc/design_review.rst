@@ -74,8 +74,9 @@ First review
      - One source point per bump on a 50 um lattice with straps at 20 % of M6 and M7 dropped 14.7 to 16.5 mV against
        14 mV.
      - serious
-     - A bump feeds every M7 strap point of its rail under its 16 um pad, and the drop is split 10 mV above M5 and
-       4 mV below.
+     - Each bump feeds one point on a crossing of its rail's M6 and M7 straps, three landing straps beside each
+       strap through it carry its current to the next crossings, and the drop is split 11.2 mV above M5 and 2.8 mV
+       below.
      - drop run on the floorplan grid, sign-off ``ir``
    * - R10
      - Sign-off adds the macro power figure to the fakeram Liberty power, so 6 and 1.5 mW would have analysed 8.8

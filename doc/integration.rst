@@ -65,19 +65,19 @@ M7 straps of its grid, which run the height of the core.
    :start-after: .. supply pins
    :end-before: .. pin list
 
-The feed points assume bumps on a 50 um lattice for each rail with a 16 um pad. The columns are centred on the
-die, at x = 12.432 + 50 k um (k = 0 to 6). The VSS rows are centred on the die, at y = 2.6 + 50 k um (k = 0 to
-4), and the VDD rows lie halfway between them, at y = 27.6 + 50 k um (k = 0 to 3), so each rail has a bump
-within 25 um of every corner of the die. A bump feeds every crossing of its rail's M7 and M6 straps under its
-pad, which gives 4 points a bump, or 6 for the VSS bumps of the middle row, which cover three M6 straps.
-``scripts/fp_bumps.tcl`` derives the points from the die and the straps of the grid (``make sources``) and
-writes them to ``signoff/gunsan_ogd.sources.toml``, where sign-off's drop analysis takes them as ideal supply
-sources.
+The feed points assume bumps on a 50 um lattice for each rail, and each bump feeds its rail at one point on M7,
+its centre. The VDD columns are at x = 13.932 + 50 k um (k = 0 to 6) and the VSS columns 0.616 um west of them.
+The VSS rows are centred on the die, at y = 2.6 + 50 k um (k = 0 to 4), and the VDD rows lie at y = 28.212 + 50
+k um (k = 0 to 3), so each rail has a bump within 32 um of every corner of the die. Every bump lies on a
+crossing of its rail's M6 and M7 straps, with the landing straps of the grid around it (specification, Power
+grid). ``scripts/fp_bumps.tcl`` derives the points from the die and checks that each lies on a V6 via of its
+rail (``make sources``). It writes them to ``signoff/gunsan_ogd.sources.toml``, where sign-off's drop analysis
+takes them as ideal supply sources.
 
 The bumps themselves belong to the SoC. The block must be placed so that the SoC's bump lattice falls on these
-positions, which puts its die origin 12.432 um west of a bump column and 2.6 um south of a VSS bump row. If the
-SoC's lattice lies elsewhere over the block, the points must be written again from the real bump positions and
-the drop analysed again.
+positions, which puts its die origin 13.932 um west of a VDD bump column and 2.6 um south of a VSS bump row. If
+the SoC's lattice lies elsewhere over the block, the grid and the points must be made again for the real bump
+positions and the drop analysed again.
 
 Static drop
 ~~~~~~~~~~~
@@ -94,9 +94,10 @@ VDD     9.61 mV (1.37%)            bitmap SRAM 3         4.39 mV (0.63%)
 VSS     9.53 mV (1.36%)            bitmap SRAM 3         4.47 mV (0.64%)
 ======  =========================  ====================  =========================================
 
-The worst point of both rails is at ``u_ray.u_bmbank3.u_sram.u_ram`` (178.9, 138.2 um). The block's own budget
-is 10 mV above M5 and 4 mV below (specification, Power grid). These figures rest on the SRAM power estimates
-(see Estimates).
+The worst point of both rails is at ``u_ray.u_bmbank3.u_sram.u_ram`` (178.9, 138.2 um). These release figures
+were measured with each bump feeding every crossing of its rail's M7 and M6 straps under a 16 um pad, 4 to 6
+points a bump, on the grid of release 1.0. The block's own budget is 11.2 mV above M5 and 2.8 mV below
+(specification, Power grid). These figures rest on the SRAM power estimates (see Estimates).
 
 Clocks
 ------

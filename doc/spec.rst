@@ -343,17 +343,24 @@ Power grid
 ----------
 
 The power grid has M1 rails with M2 stitching, M5 straps of 0.216 um over rows and SRAMs, and M6 and M7
-straps of 0.544 um at a 7.68 um pitch. Via stacks join the M2 rails to the M5 straps, and the SRAM supply pins
-on M4 meet the M5 straps above them. Bumps of each rail stand on a 50 um lattice centred on the die, and each
-feeds every M7 strap of its rail under its 16 um pad. The static drop is budgeted at 10 mV above M5 and 4 mV
-below, 14 mV a rail (2% of 0.70 V).
+straps of 0.544 um. On M6 and M7 a VSS and a VDD strap run as a pair 0.072 um apart (the least spacing of wide
+metal), one pair every 8.332 um, which is six to the 50 um bump pitch. Via stacks join the M2 rails to the M5
+straps, and the SRAM supply pins on M4 meet the M5 straps above them.
+
+Bumps of each rail stand on their own 50 um lattice, and each bump feeds its rail at one point on M7, its
+centre. The lattices are placed so that every bump lies on a crossing of its own rail's M6 and M7 straps. From
+a single point, the two straps through it would carry the bump's whole current to the next crossings, so each
+bump has three landing straps of 0.544 um beside each of them, on M7 and on M6, which run from the crossing
+before the bump to the crossing after it and meet the grid there through V6. The static drop is budgeted at
+11.2 mV above M5 and 2.8 mV below, 14 mV a rail (2% of 0.70 V).
 
 The share of the grid on a layer is counted in routing tracks along the layer's preferred direction. A track is
 taken wherever a minimum-width wire on it would come closer to a supply shape (rail, strap, fill patch or via
 pad) than the spacing that the shape's width calls for, and the share is the taken length over the length of
 all the layer's tracks inside the core. Tracks are counted rather than area because signals compete for
-tracks, and a strap takes the tracks within its spacing as well as those under it. On M6, two 0.544 um straps
-in each 7.68 um cover 14.2% of the area but take 18.5% of the tracks. The limit of 20% holds for M6 and M7.
+tracks, and a strap takes the tracks within its spacing as well as those under it. On M6, a pair of 0.544 um
+straps in each 8.332 um covers 13.1% of the area but takes 16.2% of the tracks, and the landing straps take
+3.1% more. The limit of 20% holds for M6 and M7.
 
 .. include:: track_share.rst
 

@@ -10,6 +10,8 @@ Run                               Stage         WNS     TNS       Hold    Overfl
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 first grid, drop run              pdn           -       -         -       -         -          -         ``power_grid_drop.rst``
 second grid, drop run             pdn           -       -         -       -         -          -         ``power_grid_drop.rst``
+second grid, one point a bump     pdn           -       -         -       -         -          -         ``power_grid_drop.rst``
+landing straps, drop run          pdn           -       -         -       -         -          -         ``power_grid_drop.rst``
 first placement                   place         -       -         -       -         -          -         ``placement.rst`` (DPL-0033)
 second placement                  place         +10.3   0         -       -         -          -         ``placement.rst``
 placement, commit fa6ed36         place         +12.2   0         -13.1   -         -          10,402    ``placement.rst``
