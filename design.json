@@ -74,7 +74,7 @@
       "+test=reset_ahb,ego_reset_ahb",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=commit",
+      "+test=commit,commit_readback",
       "+test=ahb,ego_cells",
       "+test=workload"
     ]

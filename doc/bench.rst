@@ -101,6 +101,10 @@ Run                     Stimulus and checks
 ``commit``              The wall scenario with a commit just before frame 0 and commits well after the start of
                         the frame before. A frame with no set (identity pose, STATUS[3]) is followed by a late set
                         that the next frame discards (STATUS[4]).
+``commit_readback``     Run after ``commit``. A word write of COMMIT with a read of STATUS in its data phase
+                        reads 0x2 (commit busy), and so does the next read. A COMMIT while busy, read the same way,
+                        reads 0x6. After ``hresetn`` has cancelled that commit, a byte write of COMMIT to lane 0
+                        with a read in its data phase reads 0x2.
 ``ahb``                 Register reset values, unused addresses, field widths, the write data bypass, byte and
                         halfword lanes, a four-beat burst, unselected and idle transfers, COMMIT only from bit 0
                         of byte lane 0, and COMMIT while busy (ignored, STATUS[2], transfer bank kept).

@@ -2128,6 +2128,36 @@ module gunsan_ogd_tb;
     core_cycles(100);
   endtask
 
+  // STATUS read in the data phase of a COMMIT write
+  task test_commit_readback;
+    logic [31:0] value;
+    watchdog_cycles = 5000;
+    phase = "STATUS read in the data phase of COMMIT";
+    expect_status(32'h0, 32'hffffffff, "STATUS before COMMIT");
+
+    // accepted COMMIT, then a second read
+    ahb_write_read(REG_CTRL, WORD, 32'h1, REG_STATUS, value);
+    if (value !== 32'h1 << COMMIT_BUSY)
+      report_error($sformatf("STATUS read in the data phase of an accepted COMMIT: expected %08h, got %08h", 32'h1 << COMMIT_BUSY, value));
+    expect_status(32'h1 << COMMIT_BUSY, 32'hffffffff, "STATUS read after the first read");
+
+    // ignored COMMIT
+    ahb_write_read(REG_CTRL, WORD, 32'h1, REG_STATUS, value);
+    if (value !== ((32'h1 << COMMIT_BUSY) | (32'h1 << COMMIT_IGNORED)))
+      report_error($sformatf("STATUS read in the data phase of a COMMIT while busy: expected %08h, got %08h",
+                             (32'h1 << COMMIT_BUSY) | (32'h1 << COMMIT_IGNORED), value));
+
+    // hresetn cancels the commit, which clk_core has not taken without a frame start
+    hreset_pulse(8);
+    expect_status(32'h0, 32'hffffffff, "STATUS after hresetn cancelled the commit");
+
+    // accepted COMMIT by a byte write to lane 0
+    ahb_write_read(REG_CTRL, BYTE, 32'hfefefe01, REG_STATUS, value);
+    if (value !== 32'h1 << COMMIT_BUSY)
+      report_error($sformatf("STATUS read in the data phase of a byte write of COMMIT: expected %08h, got %08h", 32'h1 << COMMIT_BUSY, value));
+    expect_status(32'h1 << COMMIT_BUSY, 32'hffffffff, "STATUS read after the byte write's first read");
+  endtask
+
   task final_checks;
     core_cycles(50);
     if (grid_beat != 0 || ray_beat != 0)
@@ -2227,6 +2257,8 @@ module gunsan_ogd_tb;
       return 16;
     if (name == "ego_reset_ahb")
       return 17;
+    if (name == "commit_readback")
+      return 18;
     return 0;
   endfunction
 
@@ -2336,6 +2368,12 @@ module gunsan_ogd_tb;
   initial begin : ego_reset_ahb_process
     wait (test_request == 17);
     test_ego_reset_ahb();
+    test_request = 0;
+  end
+
+  initial begin : commit_readback_process
+    wait (test_request == 18);
+    test_commit_readback();
     test_request = 0;
   end
 
