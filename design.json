@@ -70,7 +70,7 @@
       "+test=framing",
       "+test=settings,ego_frames",
       "+test=wall,ego_corners",
-      "+test=reset_core,ego_reset_core",
+      "+test=reset_core,ego_reset_core,reset_edges",
       "+test=reset_ahb,ego_reset_ahb",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",

@@ -3,11 +3,11 @@ gunsan-ogd testbench
 
 The top-level testbench, ``tb/gunsan_ogd_tb.sv``, drives ``gunsan_ogd`` at its ports and checks every output
 against the reference model (``model/ogd_model.py``) and the rules of the interface document. It does not look
-inside the design. The model is not run during simulation. ``model/gen_cases.py`` writes each scenario's register
-sets, input beats, grid packets and ray packets to ``tests/cases/`` once, and the testbench reads them with
-``$readmemh``. One module holds every run, and ``+test=NAME`` selects the run. The sign-off command builds it with
-Verilator for the bench, coverage, mutants and gate-level checks, and ``scripts/xcheck.sh`` builds it with Icarus
-for the four-state run.
+inside the design, apart from the RTL-only checks (see Runs). The model is not run during simulation.
+``model/gen_cases.py`` writes each scenario's register sets, input beats, grid packets and ray packets to
+``tests/cases/`` once, and the testbench reads them with ``$readmemh``. One module holds every run, and
+``+test=NAME`` selects the run. The sign-off command builds it with Verilator for the bench, coverage, mutants and
+gate-level checks, and ``scripts/xcheck.sh`` builds it with Icarus for the four-state run.
 
 Structure
 ---------
@@ -39,6 +39,8 @@ These checks apply in every run.
 =========================================  ==================================================================
 Item                                       Rule
 =========================================  ==================================================================
+``s_axis_tready``, ``m_axis_*``            change only at a rising edge of ``clk_core``, from the end of the
+                                           first power-on reset
 ``s_axis_tready``, ``m_axis_tvalid``       low in reset, from the third ``clk_core`` edge after ``rst_core_n``
                                            falls until the reset ends
 first cycle after a ``clk_core`` reset     a beat offered there is taken
@@ -89,6 +91,11 @@ Run                     Stimulus and checks
                         (STATUS[4]) and frame 0 is run again. Then wall frame 0 is streamed 17 times, and
                         ``rst_core_n`` is asserted 104 to 119 cycles after the last beat of each of the first 16,
                         so that the resets fall in consecutive cycles of the ray cast.
+``reset_edges``         Run after ``ego_reset_core``. In the first grid packet ``m_axis_tready`` is held low, and
+                        ``rst_core_n`` falls 0.3 ns after a rising edge of ``clk_core`` at which
+                        ``s_axis_tready`` and ``m_axis_tvalid`` are both high, with ``s_axis_tvalid`` held high
+                        through the reset. Both must still be high at the next edge, and the checks of every run
+                        give the edges at which they fall and rise.
 ``reset_ahb``           ``hresetn`` with the bus idle and with a write in its data phase, and commits cancelled
                         by ``hresetn`` in each of the eight cycles from the data phase of COMMIT on. Ten frames
                         follow with ``hresetn`` 1 to 10 ``hclk`` cycles after each frame start, an access in the
@@ -117,6 +124,22 @@ Run                     Stimulus and checks
 
 Plusargs are ``+test``, ``+seed`` (random patterns and, in ``reset_both``, the ``hclk`` offset), ``+period_ns``
 and ``+frames`` (frames of ``reset_ahb``, 10 by default).
+
+RTL-only checks
+~~~~~~~~~~~~~~~
+
+Some rules concern the logic behind a port, which the ports cannot show in a simulation without delays. The
+testbench checks them by hierarchical names inside ``dut``, in a build with ``RTL_PROBES`` defined. Such names
+exist only in the RTL, and sign-off requires its bench not to reach inside the design, so sign-off never defines
+``RTL_PROBES`` and none of these checks runs in a sign-off run or at gate level. The build is made with Icarus:
+
+.. code-block:: text
+
+   iverilog -g2012 -DRTL_PROBES -s gunsan_ogd_tb -o build/probes.vvp rtl/*.sv tb/models/*.sv tb/*.sv
+   vvp -n build/probes.vvp +test=reset_edges
+
+In that build every run also checks that no beat is transferred on ``s_axis`` or ``m_axis`` at a ``clk_core``
+edge at which ingress or egress applies its reset, because such a beat is lost inside the design.
 
 Mutant survivors
 ----------------

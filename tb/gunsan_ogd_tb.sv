@@ -42,6 +42,9 @@ module gunsan_ogd_tb;
   localparam int EGO_OVERLAP = 50;
   localparam int EGO_STRAY_BEATS = 64;
 
+  // rst_core_n of reset_edges falls this share of a clk_core period after a rising edge
+  localparam real RESET_AFTER_EDGE = 0.3;
+
   // hclk cycles from the end of a COMMIT data phase to the tuser beat that is meant to load the set
   localparam int COMMIT_MARGIN = 5;
   // FRAME and the clk_core flags of STATUS lag by up to six hclk cycles
@@ -250,6 +253,10 @@ module gunsan_ogd_tb;
   int core_resets = 0;
   bit first_beat_offered = 1'b0;
 
+  // clk_core outputs change only at a rising edge of clk_core, checked from the end of the first power-on reset
+  realtime core_rise_at = -1.0;
+  bit port_timing_check = 1'b0;
+
   // hclk side
   int hclk_cycle = 0;
   int h_low_edges = 0;
@@ -341,10 +348,13 @@ module gunsan_ogd_tb;
   endtask
 
   // clocks
+  // the time of a rising edge is taken before the edge, so that no process can see the edge first
   initial begin : core_clock
     wait (clocks_running);
     forever begin
       #(period_ns / 2.0);
+      if (!clk_core)
+        core_rise_at = $realtime;
       clk_core = ~clk_core;
     end
   end
@@ -367,6 +377,12 @@ module gunsan_ogd_tb;
       #(core_hold_ns);
       core_drive();
     end
+  end
+
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tid or m_axis_tuser or m_axis_tdata) begin
+    if (port_timing_check && $realtime != core_rise_at)
+      report_error($sformatf("clk_core outputs changed %0.3f ns after a rising edge of clk_core: s_axis_tready %b, m_axis_tvalid %b, tlast %b, tid %b, tuser %b",
+                             $realtime - core_rise_at, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tid, m_axis_tuser));
   end
 
   task core_reset_flush;
@@ -2158,6 +2174,66 @@ module gunsan_ogd_tb;
     expect_status(32'h1 << COMMIT_BUSY, 32'hffffffff, "STATUS read after the byte write's first read");
   endtask
 
+  // rst_core_n between edges with s_axis_tready high and m_axis_tvalid held high by a stall
+  task test_reset_edges;
+    int e0;
+    int edges;
+    load_scenario("normal");
+    watchdog_cycles = 20000;
+    plan_frame(0, 0, e0);
+    write_set(0, 0, 32'h0);
+    commit();
+    hclk_idle(COMMIT_MARGIN);
+    plan_go[e0] = 1'b1;
+    wait_started(1);
+
+    phase = "the first grid beat";
+    wait (m_axis_tvalid === 1'b1);
+    tready_hold_low = 1'b1;
+    core_cycles(4);
+
+    phase = "s_axis_tready and m_axis_tvalid both high";
+    edges = 0;
+    @(posedge clk_core);
+    while (!(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1) && edges < 100) begin
+      @(posedge clk_core);
+      edges++;
+    end
+    if (edges >= 100)
+      fatal("s_axis_tready and m_axis_tvalid were not high together while egress was stalled");
+
+    // the beats that remain of the entry are offered through the reset and dropped after it
+    plan_beats[e0] = drv_beat + 48;
+    phase = "rst_core_n between edges";
+    #(RESET_AFTER_EDGE * period_ns);
+    rst_core_n = 1'b0;
+    core_reset_len = 16;
+    $display("rst_core_n falls at %0.1f ns, %0.2f ns after a rising edge of clk_core, s_axis_tready %b, m_axis_tvalid %b",
+             $realtime, $realtime - core_rise_at, s_axis_tready, m_axis_tvalid);
+
+    // the outputs as they stood at the fall, up to the first edge after it
+    @(posedge clk_core);
+    if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b1)
+      report_error($sformatf("at the first clk_core edge after rst_core_n fell: s_axis_tready %b and m_axis_tvalid %b, expected 1 and 1",
+                             s_axis_tready, m_axis_tvalid));
+    wait (rst_core_n);
+    wait_core_running();
+    if (!first_beat_offered)
+      report_error("no beat was offered in the first cycle after the clk_core reset");
+    core_cycles(20);
+    tready_hold_low = 1'b0;
+  endtask
+
+`ifdef RTL_PROBES
+  // A beat taken at an edge at which the logic behind the port applies its reset is lost inside the design.
+  always @(posedge clk_core) begin
+    if (port_timing_check && s_axis_tvalid && s_axis_tready === 1'b1 && dut.u_ingress.rst !== 1'b0)
+      report_error("a beat was taken on s_axis at a clk_core edge at which ingress is in reset");
+    if (port_timing_check && m_axis_tvalid === 1'b1 && m_axis_tready && dut.u_egress.rst !== 1'b0)
+      report_error("a beat was taken on m_axis at a clk_core edge at which egress is in reset");
+  end
+`endif
+
   task final_checks;
     core_cycles(50);
     if (grid_beat != 0 || ray_beat != 0)
@@ -2216,6 +2292,7 @@ module gunsan_ogd_tb;
     ahb_idle_bus();
     ahb_free_at = $realtime;
     wait_core_running();
+    port_timing_check = 1'b1;
   endtask
 
   // Every test is a process of its own, started by name. Verilator then gives each test a function of its own,
@@ -2259,6 +2336,8 @@ module gunsan_ogd_tb;
       return 17;
     if (name == "commit_readback")
       return 18;
+    if (name == "reset_edges")
+      return 19;
     return 0;
   endfunction
 
@@ -2374,6 +2453,12 @@ module gunsan_ogd_tb;
   initial begin : commit_readback_process
     wait (test_request == 18);
     test_commit_readback();
+    test_request = 0;
+  end
+
+  initial begin : reset_edges_process
+    wait (test_request == 19);
+    test_reset_edges();
     test_request = 0;
   end
 
