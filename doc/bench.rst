@@ -120,6 +120,12 @@ Run                     Stimulus and checks
                         frame starts, which the sign-off command records as ``bench_frame_cycles``.
 ``xcheck``              Not a sign-off run. 700 beats and a reset of each domain, for the four-state run in
                         Icarus.
+``frame_crossing``      Not a sign-off run, RTL only (see RTL-only checks). Once FRAME reads 0x1555, whose Gray
+                        code 0x1FFF has 13 bits set, it is read in every ``hclk`` cycle, 48 reads, across a reset
+                        of ``clk_core``, and must read 0x1555 until it reads 0 and then 0. The bits of the Gray
+                        code reach the ``hclk`` synchroniser 0.05 to 0.95 ns apart. The reset falls 0.3 ns after a
+                        rising edge of ``clk_core``, in a second round one ``clk_core`` cycle later against
+                        ``hclk``, so that an ``hclk`` edge falls among the arrivals in one of the two rounds.
 ======================  =====================================================================================
 
 Plusargs are ``+test``, ``+seed`` (random patterns and, in ``reset_both``, the ``hclk`` offset), ``+period_ns``
@@ -140,6 +146,14 @@ exist only in the RTL, and sign-off requires its bench not to reach inside the d
 
 In that build every run also checks that no beat is transferred on ``s_axis`` or ``m_axis`` at a ``clk_core``
 edge at which ingress or egress applies its reset, because such a beat is lost inside the design.
+
+``frame_crossing`` runs only in that build, and in any other it fails with the reason. Reaching frame 0x1555 by
+streaming would take 5,461 frames, so the frame counter of ingress (``u_ingress.frame_number``) is set to 0x1555
+between two edges just before the tuser beat of a frame is offered. The frame has no set and is cut by the
+reset. Each bit of ``u_ctrl.u_cdc.frame_gray`` is copied with a transport delay of 0.05 + 0.075 (i mod 13) ns, and
+the first stage of ``u_ctrl.u_cdc.u_frame_sync`` is forced to take that copy at each ``hclk`` edge. The stage is
+forced rather than its input, because Icarus joins the input port to ``frame_gray`` and a force would hold both.
+The run fails if no ``hclk`` edge took the code while bits of it were still on their way.
 
 Mutant survivors
 ----------------

@@ -42,8 +42,13 @@ module gunsan_ogd_tb;
   localparam int EGO_OVERLAP = 50;
   localparam int EGO_STRAY_BEATS = 64;
 
-  // rst_core_n of reset_edges falls this share of a clk_core period after a rising edge
+  // rst_core_n of reset_edges and frame_crossing falls this share of a clk_core period after a rising edge
   localparam real RESET_AFTER_EDGE = 0.3;
+
+  // FRAME read in every hclk cycle around a clk_core reset, and the frame number whose Gray code 0x1fff has 13 bits
+  // set
+  localparam int FRAME_READS = 48;
+  localparam logic [15:0] GRAY_FRAME = 16'h1555;
 
   // hclk cycles from the end of a COMMIT data phase to the tuser beat that is meant to load the set
   localparam int COMMIT_MARGIN = 5;
@@ -2224,6 +2229,35 @@ module gunsan_ogd_tb;
     tready_hold_low = 1'b0;
   endtask
 
+  // back-to-back reads of one address, one in every hclk cycle
+  logic [31:0] stream_reads [0:FRAME_READS-1];
+
+  task ahb_read_every_cycle(input logic [11:0] address, input int count);
+    int i;
+    ahb_align();
+    for (i = 0; i <= count; i++) begin
+      if (i < count) begin
+        hsel = 1'b1;
+        htrans = NONSEQ;
+        hwrite = 1'b0;
+        haddr = address;
+        hsize = WORD;
+        hburst = 3'b000;
+      end else begin
+        ahb_idle_bus();
+      end
+      @(posedge hclk);
+      if (i > 0) begin
+        stream_reads[i - 1] = hrdata;
+        if ((^(hrdata) === 1'bx))
+          report_error($sformatf("hrdata unknown on a read of 0x%03h", address));
+      end
+      #(hclk_hold_ns);
+    end
+    ahb_idle_bus();
+    ahb_free_at = $realtime;
+  endtask
+
 `ifdef RTL_PROBES
   // A beat taken at an edge at which the logic behind the port applies its reset is lost inside the design.
   always @(posedge clk_core) begin
@@ -2232,6 +2266,93 @@ module gunsan_ogd_tb;
     if (port_timing_check && m_axis_tvalid === 1'b1 && m_axis_tready && dut.u_egress.rst !== 1'b0)
       report_error("a beat was taken on m_axis at a clk_core edge at which egress is in reset");
   end
+
+  // frame_gray reaches u_frame_sync with a transport delay of its own for each bit, spread over the 1.0 ns that
+  // bounds the crossing, so that an hclk edge can take bits of the old and the new code
+  logic [15:0] gray_arrival;
+  logic [15:0] gray_first_stage;
+  bit gray_skew = 1'b0;
+  int gray_in_flight = 0;
+
+  for (genvar i = 0; i < 16; i++) begin : gen_gray_arrival
+    localparam real DELAY_NS = 0.05 + 0.075 * (i % 13);
+    always @(dut.u_ctrl.u_cdc.frame_gray[i])
+      gray_arrival[i] <= #(DELAY_NS) dut.u_ctrl.u_cdc.frame_gray[i];
+  end
+
+  // Icarus joins an input port to the net that drives it, so a force on u_frame_sync.d would hold frame_gray as
+  // well. The first stage of the synchroniser is forced instead, with what it takes from the late bits.
+  always @(posedge hclk) begin
+    gray_first_stage <= gray_arrival;
+    if (gray_skew && gray_arrival !== dut.u_ctrl.u_cdc.frame_gray)
+      gray_in_flight++;
+  end
+
+  // FRAME read in every hclk cycle across a reset of clk_core at frame GRAY_FRAME. The second round asserts the
+  // reset one clk_core cycle later against hclk, so that in one of the two an hclk edge falls within the spread
+  // of arrivals whichever clk_core edge changes frame_gray.
+  task test_frame_crossing;
+    int round;
+    int entry;
+    int i;
+    bit cleared;
+    load_scenario("normal");
+    watchdog_cycles = 6000;
+    for (round = 0; round < 2; round++) begin
+      plan_add(frame_input[0], 16, -1, -1, 1'b1, 1'b0, entry);
+
+      // Running 5,461 frames would take minutes, so the frame counter of clk_core is set to GRAY_FRAME between
+      // edges just before the frame starts. The frame has no set and is cut by the reset.
+      phase = $sformatf("frame %0d of round %0d", GRAY_FRAME, round);
+      @(posedge clk_core);
+      #(RESET_AFTER_EDGE * period_ns);
+      dut.u_ingress.frame_number = GRAY_FRAME;
+      plan_go[entry] = 1'b1;
+      wait_started(1);
+      hclk_idle(STATUS_LAG);
+      ahb_expect(REG_FRAME, GRAY_FRAME, 32'hffffffff, "FRAME before the clk_core reset");
+
+      force dut.u_ctrl.u_cdc.u_frame_sync.meta = gray_first_stage;
+      gray_skew = 1'b1;
+      phase = $sformatf("FRAME across the clk_core reset of round %0d", round);
+      fork
+        ahb_read_every_cycle(REG_FRAME, FRAME_READS);
+        begin
+          repeat (4) @(posedge hclk);
+          repeat (round + 1) @(posedge clk_core);
+          #(RESET_AFTER_EDGE * period_ns);
+          rst_core_n = 1'b0;
+          core_reset_len = 16;
+        end
+      join
+      wait_core_running();
+      gray_skew = 1'b0;
+      release dut.u_ctrl.u_cdc.u_frame_sync.meta;
+
+      // the old number until it reads 0, and 0 from then on
+      cleared = 1'b0;
+      for (i = 0; i < FRAME_READS; i++) begin
+        if (stream_reads[i] === 32'h0)
+          cleared = 1'b1;
+        else if (cleared)
+          report_error($sformatf("round %0d, read %0d of FRAME in consecutive hclk cycles: %08h after 0, expected 0",
+                                 round, i, stream_reads[i]));
+        else if (stream_reads[i] !== GRAY_FRAME)
+          report_error($sformatf("round %0d, read %0d of FRAME in consecutive hclk cycles: %08h, expected %08h or 0",
+                                 round, i, stream_reads[i], GRAY_FRAME));
+      end
+      if (!cleared)
+        report_error($sformatf("round %0d: FRAME did not read 0 within %0d hclk cycles of the clk_core reset", round, FRAME_READS));
+    end
+    $display("frame_gray was in flight at %0d hclk edges", gray_in_flight);
+    if (gray_in_flight == 0)
+      report_error("no hclk edge took frame_gray in flight, so the crossing was not tested");
+  endtask
+`else
+  task test_frame_crossing;
+    check_complete = 1'b0;
+    report_error("frame_crossing reaches inside the design, so it runs only on the RTL in a build with RTL_PROBES defined");
+  endtask
 `endif
 
   task final_checks;
@@ -2338,6 +2459,8 @@ module gunsan_ogd_tb;
       return 18;
     if (name == "reset_edges")
       return 19;
+    if (name == "frame_crossing")
+      return 20;
     return 0;
   endfunction
 
@@ -2459,6 +2582,12 @@ module gunsan_ogd_tb;
   initial begin : reset_edges_process
     wait (test_request == 19);
     test_reset_edges();
+    test_request = 0;
+  end
+
+  initial begin : frame_crossing_process
+    wait (test_request == 20);
+    test_frame_crossing();
     test_request = 0;
   end
 
