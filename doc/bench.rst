@@ -155,6 +155,40 @@ the first stage of ``u_ctrl.u_cdc.u_frame_sync`` is forced to take that copy at 
 forced rather than its input, because Icarus joins the input port to ``frame_gray`` and a force would hold both.
 The run fails if no ``hclk`` edge took the code while bits of it were still on their way.
 
+Tests of the repaired faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``commit_readback``, ``reset_edges`` and ``frame_crossing`` test the three faults of releases 1.0 and 1.1 that the
+RTL of commit 0591e21 repairs: STATUS[1] in a read straight after COMMIT, the ``clk_core`` ports at a reset of
+``clk_core``, and FRAME across a reset of ``clk_core``. Each was run alone in Icarus, built as above without and
+with ``RTL_PROBES``, on the RTL of commit afa5517 and on a merge of commit 0591e21. Each run takes under one
+second.
+
+===================  ===============  ==========================================================  ==============
+Test                 Build            RTL of afa5517                                              RTL of 0591e21
+===================  ===============  ==========================================================  ==============
+``commit_readback``  plain            BENCH FAIL, 2 errors: STATUS read in the data phase of an   BENCH PASS
+                                      accepted COMMIT reads 00000000, and the same after a byte
+                                      write of COMMIT
+``reset_edges``      plain and        BENCH FAIL, 2 errors: ``s_axis_tready`` falls 0.300 ns      BENCH PASS
+                     ``RTL_PROBES``   after a rising edge of ``clk_core``, and is 0 at the next
+                                      edge
+``frame_crossing``   ``RTL_PROBES``   BENCH FAIL, 4 errors: FRAME reads 00001000 for one          BENCH PASS
+                                      ``hclk`` cycle in round 0. The other three are the port
+                                      timing check at both resets and an ``m_axis`` beat taken
+                                      while egress is in reset
+===================  ===============  ==========================================================  ==============
+
+A copy of the RTL of afa5517 in which only ``s_axis_tready`` takes a two-stage synchroniser of ``rst_core_n``
+passes ``reset_edges`` in the plain build, and fails it with ``RTL_PROBES``, because ingress is in reset at the two
+edges at which beats are still taken.
+
+In the sign-off bench (``signoff run signoff/gunsan_ogd.toml --only lock,design,bench``) on afa5517, eight of the
+twelve runs fail, each in the port timing check at a reset of ``clk_core`` with ``s_axis_tready`` high, and
+``commit,commit_readback`` also on the two STATUS reads. On the merge of 0591e21 ten runs pass, the ``commit`` and
+``reset_core`` runs among them, and both ``reset_both`` runs fail, because ``s_axis_tready`` is high for one cycle
+after ``rst_core_n`` has been high at a single ``clk_core`` edge between two resets.
+
 Mutant survivors
 ----------------
 
