@@ -254,7 +254,9 @@ module gunsan_ogd_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int core_reset_len = 20;
-  bit core_reset_acted = 1'b0;
+  logic [1:0] core_reset_seen = 2'bxx;
+  bit core_in_reset = 1'b0;
+  bit core_ports_checked = 1'b0;
   int core_resets = 0;
   bit first_beat_offered = 1'b0;
 
@@ -405,6 +407,8 @@ module gunsan_ogd_tb;
 
   task core_sample;
     bit in_reset;
+    bit entering;
+    bit ports_checked;
     bit first_after;
     bit starting;
     cycle++;
@@ -412,40 +416,38 @@ module gunsan_ogd_tb;
       fatal($sformatf("watchdog: no end after %0d cycles, waiting for %s", cycle, phase));
 
     // reset state
-    first_after = 1'b0;
-    if (!rst_core_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-      if (core_low_edges == 1)
-        core_reset_flush();
-      // the reset is asynchronous in silicon, but a simulator may see it only at the next edge
-      if (core_low_edges >= 3)
-        core_reset_acted = 1'b1;
-    end else if (core_high_edges < 3) begin
-      core_high_edges++;
-      if (core_high_edges == 3) begin
-        first_after = 1'b1;
-        core_low_edges = 0;
-      end
-    end
-    in_reset = !rst_core_n || core_high_edges < 3;
-
-    if (in_reset && core_reset_acted) begin
+    // The clk_core reset follows rst_core_n as seen at the edge two before, in both directions, so a release
+    // that one edge sees ends it for one cycle. Unknown history at power-on counts as reset, but is not checked.
+    in_reset = core_reset_seen[1] !== 1'b1;
+    entering = in_reset && !core_in_reset;
+    first_after = !in_reset && core_in_reset;
+    core_in_reset = in_reset;
+    if (entering)
+      core_reset_flush();
+    ports_checked = core_reset_seen[1] === 1'b0;
+    if (ports_checked) begin
       if (s_axis_tready !== 1'b0)
         report_error("s_axis_tready is not low while clk_core is in reset");
       if (m_axis_tvalid !== 1'b0)
         report_error("m_axis_tvalid is not low while clk_core is in reset");
     end
     if (first_after) begin
-      core_reset_acted = 1'b0;
       first_beat_offered = s_axis_tvalid;
       if (s_axis_tvalid && s_axis_tready !== 1'b1)
         report_error("the beat offered in the first cycle after the clk_core reset was not taken");
     end
+    core_reset_seen = {core_reset_seen[0], rst_core_n};
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges < 3) begin
+      core_high_edges++;
+    end
 
     // side-band outputs after a clk_core reset
-    if (!rst_core_n && core_low_edges == 3)
+    if (ports_checked && !core_ports_checked)
       egress_quiet = 1'b1;
+    core_ports_checked = ports_checked;
     if (egress_quiet && m_axis_tvalid === 1'b1)
       egress_quiet = 1'b0;
     if (egress_quiet && {m_axis_tlast, m_axis_tid, m_axis_tuser} !== 3'b000) begin
@@ -923,12 +925,19 @@ module gunsan_ogd_tb;
     ahb_free_at = $realtime;
   endtask
 
-  // rst_core_n alone, asserted between edges and released by the clk_core side after the given edges
+  // rst_core_n is released by core_drive once it has been low at the given number of edges, counted afresh at
+  // every assertion
+  task core_assert(input int edges);
+    rst_core_n = 1'b0;
+    core_reset_len = edges;
+    core_low_edges = 0;
+  endtask
+
+  // rst_core_n alone, asserted between edges
   task core_reset(input int edges);
     @(posedge clk_core);
     #(0.4 * period_ns);
-    rst_core_n = 1'b0;
-    core_reset_len = edges;
+    core_assert(edges);
     wait (rst_core_n);
   endtask
 
@@ -938,8 +947,7 @@ module gunsan_ogd_tb;
 
   task both_resets;
     ahb_align();
-    rst_core_n = 1'b0;
-    core_reset_len = 16;
+    core_assert(16);
     hreset_pulse(8);
   endtask
 
@@ -1974,8 +1982,7 @@ module gunsan_ogd_tb;
     // pending set for frame 0 is discarded all the same; the frame uses the reset values
     @(posedge clk_core);
     #(0.4 * period_ns);
-    rst_core_n = 1'b0;
-    core_reset_len = 16;
+    core_assert(16);
     core_cycles(3);
     plan_go[e7] = 1'b1;
     wait (rst_core_n);
@@ -2211,8 +2218,7 @@ module gunsan_ogd_tb;
     plan_beats[e0] = drv_beat + 48;
     phase = "rst_core_n between edges";
     #(RESET_AFTER_EDGE * period_ns);
-    rst_core_n = 1'b0;
-    core_reset_len = 16;
+    core_assert(16);
     $display("rst_core_n falls at %0.1f ns, %0.2f ns after a rising edge of clk_core, s_axis_tready %b, m_axis_tvalid %b",
              $realtime, $realtime - core_rise_at, s_axis_tready, m_axis_tvalid);
 
@@ -2321,8 +2327,7 @@ module gunsan_ogd_tb;
           repeat (4) @(posedge hclk);
           repeat (round + 1) @(posedge clk_core);
           #(RESET_AFTER_EDGE * period_ns);
-          rst_core_n = 1'b0;
-          core_reset_len = 16;
+          core_assert(16);
         end
       join
       wait_core_running();
@@ -2404,9 +2409,8 @@ module gunsan_ogd_tb;
 
   task power_on_reset;
     phase = "the power-on reset";
-    rst_core_n = 1'b0;
+    core_assert(20);
     hresetn = 1'b0;
-    core_reset_len = 20;
     repeat (12) @(posedge hclk);
     #(hclk_hold_ns);
     hresetn = 1'b1;
