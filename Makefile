@@ -6,7 +6,7 @@ CONFIG := signoff/gunsan_ogd.toml
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: test cases model-test lint ci-signoff ci-flow xcheck picture
+.PHONY: test cases model-test lint ci-signoff ci-flow xcheck probes picture
 
 include flow/flow.mk
 
@@ -23,6 +23,30 @@ lint:
 xcheck:
 	bash scripts/xcheck.sh
 
+# RTL-only checks that reach inside the design, in Icarus with RTL_PROBES; the runs go in parallel
+PROBES_RTL ?= rtl
+PROBES_RUNS := reset_core,ego_reset_core,reset_edges frame_crossing
+PROBES_DIR := build/tb/probes
+
+probes:
+	@command -v iverilog >/dev/null && command -v vvp >/dev/null || { echo "PROBES FAIL: iverilog or vvp not found"; exit 1; }
+	rm -rf $(PROBES_DIR) && mkdir -p $(PROBES_DIR)
+	iverilog -g2012 -DRTL_PROBES -s gunsan_ogd_tb -o $(PROBES_DIR)/bench.vvp $(PROBES_RTL)/*.sv tb/models/*.sv tb/*.sv \
+	    > $(PROBES_DIR)/build.log 2>&1 || { tail -20 $(PROBES_DIR)/build.log; echo "PROBES FAIL: the bench does not build"; exit 1; }
+	for run in $(PROBES_RUNS); do \
+	    timeout 900 vvp -n $(PROBES_DIR)/bench.vvp +test=$$run +period_ns=1 > $(PROBES_DIR)/$$run.log 2>&1 & \
+	done; wait
+	status=0; \
+	for run in $(PROBES_RUNS); do \
+	    verdict=$$(grep -v -e '^[[:space:]]*$$' -e '\$$finish called' $(PROBES_DIR)/$$run.log | tail -n 1 || true); \
+	    echo "$$run: $$verdict"; \
+	    if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(PROBES_DIR)/$$run.log; then \
+	        grep -E "^ERROR|BENCH" $(PROBES_DIR)/$$run.log | head -10; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "PROBES FAIL: see $(PROBES_DIR)"; exit 1; fi; \
+	echo "PROBES PASS"
+
 # checks that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -32,7 +56,7 @@ ci-flow: place-global
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/place_global.odb --out build/signoff/ci-early
 	$(MAKE) check-floorplan ODB=build/flow/place_global.odb
 
-test: model-test xcheck ci-signoff ci-flow
+test: model-test xcheck probes ci-signoff ci-flow
 
 # layout picture of the README from the placed database
 picture: $(FLOW_DIR)/place.odb
