@@ -24,9 +24,17 @@ from a random pattern of single gaps and long stalls, or holds it low on request
 
 The AHB-Lite master is a set of tasks for single transfers, a write followed by a read in its data phase, a
 four-beat incrementing burst, and idle cycles with random address and control. ``hready`` is tied to
-``hreadyout``. The resets are applied by tasks that assert ``rst_core_n`` between edges for a given number of
-``clk_core`` edges, and ``hresetn`` for a given number of ``hclk`` edges, while write transfers are offered that
-must not be taken.
+``hreadyout``. The resets are applied by tasks that assert ``rst_core_n`` between edges and ``hresetn`` on an
+``hclk`` edge, while write transfers are offered that must not be taken. ``rst_core_n`` is released once it has
+been low at 16 ``clk_core`` edges counted from its assertion, 20 at power-on, and ``hresetn`` after 8 ``hclk``
+edges, 12 at power-on.
+
+The ``clk_core`` reset is modelled as the interface document gives it (Resets). Outputs sampled at a rising edge
+of ``clk_core`` are in reset when ``rst_core_n`` was low at the edge two before, and out of reset when it was
+high there. So ``s_axis_tready`` and ``m_axis_tvalid`` must be low from the third edge that sees ``rst_core_n``
+low, the first cycle after the reset is sampled at the third edge that sees it high, and a release that only
+one edge sees gives one cycle out of reset. Beats at the first two edges after the fall are checked as in normal
+operation, and the packet counts are cleared at the first edge in reset.
 
 The frames started since the last reset of ``clk_core`` are counted at the ingress port, and each is mapped to
 the model frame that its plan entry names. Every grid and ray beat is compared with that model frame.
@@ -41,8 +49,7 @@ Item                                       Rule
 =========================================  ==================================================================
 ``s_axis_tready``, ``m_axis_*``            change only at a rising edge of ``clk_core``, from the end of the
                                            first power-on reset
-``s_axis_tready``, ``m_axis_tvalid``       low in reset, from the third ``clk_core`` edge after ``rst_core_n``
-                                           falls until the reset ends
+``s_axis_tready``, ``m_axis_tvalid``       low at every edge in reset (see Structure)
 first cycle after a ``clk_core`` reset     a beat offered there is taken
 ``m_axis_tlast``, ``tid``, ``tuser``       0 after a ``clk_core`` reset until the first beat is offered
 control outputs                            never unknown outside reset
@@ -68,8 +75,8 @@ and the time.
 Runs
 ----
 
-The sign-off runs are listed in ``design.json``. Each finishes in under three seconds in Verilator, and all twelve
-take about 11 seconds.
+The sign-off runs are listed in ``design.json``. In the sign-off run of the bench with ``-j 4``, beside other
+work on the machine, each took 0.5 to 4.6 seconds of Verilator's wall time and all twelve 23 seconds.
 
 ======================  =====================================================================================
 Run                     Stimulus and checks
@@ -137,12 +144,13 @@ RTL-only checks
 Some rules concern the logic behind a port, which the ports cannot show in a simulation without delays. The
 testbench checks them by hierarchical names inside ``dut``, in a build with ``RTL_PROBES`` defined. Such names
 exist only in the RTL, and sign-off requires its bench not to reach inside the design, so sign-off never defines
-``RTL_PROBES`` and none of these checks runs in a sign-off run or at gate level. The build is made with Icarus:
+``RTL_PROBES`` and none of these checks runs in a sign-off run or at gate level.
 
-.. code-block:: text
-
-   iverilog -g2012 -DRTL_PROBES -s gunsan_ogd_tb -o build/probes.vvp rtl/*.sv tb/models/*.sv tb/*.sv
-   vvp -n build/probes.vvp +test=reset_edges
+``make probes``, part of ``make test``, builds the testbench with ``RTL_PROBES`` in Icarus and runs
+``reset_core,ego_reset_core,reset_edges`` and ``frame_crossing`` side by side. It fails when ``iverilog`` or
+``vvp`` is missing, when the build fails, and when a run does not end with ``BENCH PASS`` within 900 seconds.
+``PROBES_RTL`` names another RTL directory. On the repaired RTL it passed in 4 minutes 19 seconds, nearly all
+of it in the first run.
 
 In that build every run also checks that no beat is transferred on ``s_axis`` or ``m_axis`` at a ``clk_core``
 edge at which ingress or egress applies its reset, because such a beat is lost inside the design.
@@ -170,9 +178,10 @@ Test                 Build            RTL of afa5517                            
 ``commit_readback``  plain            BENCH FAIL, 2 errors: STATUS read in the data phase of an   BENCH PASS
                                       accepted COMMIT reads 00000000, and the same after a byte
                                       write of COMMIT
-``reset_edges``      plain and        BENCH FAIL, 2 errors: ``s_axis_tready`` falls 0.300 ns      BENCH PASS
-                     ``RTL_PROBES``   after a rising edge of ``clk_core``, and is 0 at the next
-                                      edge
+``reset_edges``      plain and        BENCH FAIL, 3 errors: ``s_axis_tready`` falls 0.300 ns      BENCH PASS
+                     ``RTL_PROBES``   after a rising edge of ``clk_core`` and is 0 at the next
+                                      edge, and ``m_axis_tvalid`` falls one edge before the
+                                      reset and withdraws a beat
 ``frame_crossing``   ``RTL_PROBES``   BENCH FAIL, 4 errors: FRAME reads 00001000 for one          BENCH PASS
                                       ``hclk`` cycle in round 0. The other three are the port
                                       timing check at both resets and an ``m_axis`` beat taken
@@ -180,14 +189,14 @@ Test                 Build            RTL of afa5517                            
 ===================  ===============  ==========================================================  ==============
 
 A copy of the RTL of afa5517 in which only ``s_axis_tready`` takes a two-stage synchroniser of ``rst_core_n``
-passes ``reset_edges`` in the plain build, and fails it with ``RTL_PROBES``, because ingress is in reset at the two
+fails ``reset_edges`` in the plain build with 1 error, because ``m_axis_tvalid`` falls one edge before the
+reset and withdraws a beat. With ``RTL_PROBES`` it fails with 3, because ingress is also in reset at the two
 edges at which beats are still taken.
 
-In the sign-off bench (``signoff run signoff/gunsan_ogd.toml --only lock,design,bench``) on afa5517, eight of the
-twelve runs fail, each in the port timing check at a reset of ``clk_core`` with ``s_axis_tready`` high, and
-``commit,commit_readback`` also on the two STATUS reads. On the merge of 0591e21 ten runs pass, the ``commit`` and
-``reset_core`` runs among them, and both ``reset_both`` runs fail, because ``s_axis_tready`` is high for one cycle
-after ``rst_core_n`` has been high at a single ``clk_core`` edge between two resets.
+The sign-off bench (``signoff run signoff/gunsan_ogd.toml --only design,bench``) was run on a copy of the tree
+with the RTL of afa5517. Nine of the twelve runs fail in the port timing check at a reset of ``clk_core``,
+``reset_core,ego_reset_core,reset_edges`` also on the early fall and the withdrawn beat of ``reset_edges``, and
+``commit,commit_readback`` also on the two STATUS reads. On the repaired RTL all twelve pass.
 
 Mutant survivors
 ----------------
