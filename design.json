@@ -70,11 +70,11 @@
       "+test=framing",
       "+test=settings,ego_frames",
       "+test=wall,ego_corners",
-      "+test=reset_core,ego_reset_core",
+      "+test=reset_core,ego_reset_core,reset_edges",
       "+test=reset_ahb,ego_reset_ahb",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=commit",
+      "+test=commit,commit_readback",
       "+test=ahb,ego_cells",
       "+test=workload"
     ]

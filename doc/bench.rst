@@ -3,11 +3,11 @@ gunsan-ogd testbench
 
 The top-level testbench, ``tb/gunsan_ogd_tb.sv``, drives ``gunsan_ogd`` at its ports and checks every output
 against the reference model (``model/ogd_model.py``) and the rules of the interface document. It does not look
-inside the design. The model is not run during simulation. ``model/gen_cases.py`` writes each scenario's register
-sets, input beats, grid packets and ray packets to ``tests/cases/`` once, and the testbench reads them with
-``$readmemh``. One module holds every run, and ``+test=NAME`` selects the run. The sign-off command builds it with
-Verilator for the bench, coverage, mutants and gate-level checks, and ``scripts/xcheck.sh`` builds it with Icarus
-for the four-state run.
+inside the design, apart from the RTL-only checks (see Runs). The model is not run during simulation.
+``model/gen_cases.py`` writes each scenario's register sets, input beats, grid packets and ray packets to
+``tests/cases/`` once, and the testbench reads them with ``$readmemh``. One module holds every run, and
+``+test=NAME`` selects the run. The sign-off command builds it with Verilator for the bench, coverage, mutants and
+gate-level checks, and ``scripts/xcheck.sh`` builds it with Icarus for the four-state run.
 
 Structure
 ---------
@@ -24,9 +24,17 @@ from a random pattern of single gaps and long stalls, or holds it low on request
 
 The AHB-Lite master is a set of tasks for single transfers, a write followed by a read in its data phase, a
 four-beat incrementing burst, and idle cycles with random address and control. ``hready`` is tied to
-``hreadyout``. The resets are applied by tasks that assert ``rst_core_n`` between edges for a given number of
-``clk_core`` edges, and ``hresetn`` for a given number of ``hclk`` edges, while write transfers are offered that
-must not be taken.
+``hreadyout``. The resets are applied by tasks that assert ``rst_core_n`` between edges and ``hresetn`` on an
+``hclk`` edge, while write transfers are offered that must not be taken. ``rst_core_n`` is released once it has
+been low at 16 ``clk_core`` edges counted from its assertion, 20 at power-on, and ``hresetn`` after 8 ``hclk``
+edges, 12 at power-on.
+
+The ``clk_core`` reset is modelled as the interface document gives it (Resets). Outputs sampled at a rising edge
+of ``clk_core`` are in reset when ``rst_core_n`` was low at the edge two before, and out of reset when it was
+high there. So ``s_axis_tready`` and ``m_axis_tvalid`` must be low from the third edge that sees ``rst_core_n``
+low, the first cycle after the reset is sampled at the third edge that sees it high, and a release that only
+one edge sees gives one cycle out of reset. Beats at the first two edges after the fall are checked as in normal
+operation, and the packet counts are cleared at the first edge in reset.
 
 The frames started since the last reset of ``clk_core`` are counted at the ingress port, and each is mapped to
 the model frame that its plan entry names. Every grid and ray beat is compared with that model frame.
@@ -39,8 +47,9 @@ These checks apply in every run.
 =========================================  ==================================================================
 Item                                       Rule
 =========================================  ==================================================================
-``s_axis_tready``, ``m_axis_tvalid``       low in reset, from the third ``clk_core`` edge after ``rst_core_n``
-                                           falls until the reset ends
+``s_axis_tready``, ``m_axis_*``            change only at a rising edge of ``clk_core``, from the end of the
+                                           first power-on reset
+``s_axis_tready``, ``m_axis_tvalid``       low at every edge in reset (see Structure)
 first cycle after a ``clk_core`` reset     a beat offered there is taken
 ``m_axis_tlast``, ``tid``, ``tuser``       0 after a ``clk_core`` reset until the first beat is offered
 control outputs                            never unknown outside reset
@@ -66,8 +75,8 @@ and the time.
 Runs
 ----
 
-The sign-off runs are listed in ``design.json``. Each finishes in under three seconds in Verilator, and all twelve
-take about 11 seconds.
+The sign-off runs are listed in ``design.json``. In the sign-off run of the bench with ``-j 4``, beside other
+work on the machine, each took 0.5 to 4.6 seconds of Verilator's wall time and all twelve 23 seconds.
 
 ======================  =====================================================================================
 Run                     Stimulus and checks
@@ -89,6 +98,11 @@ Run                     Stimulus and checks
                         (STATUS[4]) and frame 0 is run again. Then wall frame 0 is streamed 17 times, and
                         ``rst_core_n`` is asserted 104 to 119 cycles after the last beat of each of the first 16,
                         so that the resets fall in consecutive cycles of the ray cast.
+``reset_edges``         Run after ``ego_reset_core``. In the first grid packet ``m_axis_tready`` is held low, and
+                        ``rst_core_n`` falls 0.3 ns after a rising edge of ``clk_core`` at which
+                        ``s_axis_tready`` and ``m_axis_tvalid`` are both high, with ``s_axis_tvalid`` held high
+                        through the reset. Both must still be high at the next edge, and the checks of every run
+                        give the edges at which they fall and rise.
 ``reset_ahb``           ``hresetn`` with the bus idle and with a write in its data phase, and commits cancelled
                         by ``hresetn`` in each of the eight cycles from the data phase of COMMIT on. Ten frames
                         follow with ``hresetn`` 1 to 10 ``hclk`` cycles after each frame start, an access in the
@@ -101,6 +115,10 @@ Run                     Stimulus and checks
 ``commit``              The wall scenario with a commit just before frame 0 and commits well after the start of
                         the frame before. A frame with no set (identity pose, STATUS[3]) is followed by a late set
                         that the next frame discards (STATUS[4]).
+``commit_readback``     Run after ``commit``. A word write of COMMIT with a read of STATUS in its data phase
+                        reads 0x2 (commit busy), and so does the next read. A COMMIT while busy, read the same way,
+                        reads 0x6. After ``hresetn`` has cancelled that commit, a byte write of COMMIT to lane 0
+                        with a read in its data phase reads 0x2.
 ``ahb``                 Register reset values, unused addresses, field widths, the write data bypass, byte and
                         halfword lanes, a four-beat burst, unselected and idle transfers, COMMIT only from bit 0
                         of byte lane 0, and COMMIT while busy (ignored, STATUS[2], transfer bank kept).
@@ -109,10 +127,76 @@ Run                     Stimulus and checks
                         frame starts, which the sign-off command records as ``bench_frame_cycles``.
 ``xcheck``              Not a sign-off run. 700 beats and a reset of each domain, for the four-state run in
                         Icarus.
+``frame_crossing``      Not a sign-off run, RTL only (see RTL-only checks). Once FRAME reads 0x1555, whose Gray
+                        code 0x1FFF has 13 bits set, it is read in every ``hclk`` cycle, 48 reads, across a reset
+                        of ``clk_core``, and must read 0x1555 until it reads 0 and then 0. The bits of the Gray
+                        code reach the ``hclk`` synchroniser 0.05 to 0.95 ns apart. The reset falls 0.3 ns after a
+                        rising edge of ``clk_core``, in a second round one ``clk_core`` cycle later against
+                        ``hclk``, so that an ``hclk`` edge falls among the arrivals in one of the two rounds.
 ======================  =====================================================================================
 
 Plusargs are ``+test``, ``+seed`` (random patterns and, in ``reset_both``, the ``hclk`` offset), ``+period_ns``
 and ``+frames`` (frames of ``reset_ahb``, 10 by default).
+
+RTL-only checks
+~~~~~~~~~~~~~~~
+
+Some rules concern the logic behind a port, which the ports cannot show in a simulation without delays. The
+testbench checks them by hierarchical names inside ``dut``, in a build with ``RTL_PROBES`` defined. Such names
+exist only in the RTL, and sign-off requires its bench not to reach inside the design, so sign-off never defines
+``RTL_PROBES`` and none of these checks runs in a sign-off run or at gate level.
+
+``make probes``, part of ``make test``, builds the testbench with ``RTL_PROBES`` in Icarus and runs
+``reset_core,ego_reset_core,reset_edges`` and ``frame_crossing`` side by side. It fails when ``iverilog`` or
+``vvp`` is missing, when the build fails, and when a run does not end with ``BENCH PASS`` within 900 seconds.
+``PROBES_RTL`` names another RTL directory. On the repaired RTL it passed in 4 minutes 19 seconds, nearly all
+of it in the first run.
+
+In that build every run also checks that no beat is transferred on ``s_axis`` or ``m_axis`` at a ``clk_core``
+edge at which ingress or egress applies its reset, because such a beat is lost inside the design.
+
+``frame_crossing`` runs only in that build, and in any other it fails with the reason. Reaching frame 0x1555 by
+streaming would take 5,461 frames, so the frame counter of ingress (``u_ingress.frame_number``) is set to 0x1555
+between two edges just before the tuser beat of a frame is offered. The frame has no set and is cut by the
+reset. Each bit of ``u_ctrl.u_cdc.frame_gray`` is copied with a transport delay of 0.05 + 0.075 (i mod 13) ns, and
+the first stage of ``u_ctrl.u_cdc.u_frame_sync`` is forced to take that copy at each ``hclk`` edge. The stage is
+forced rather than its input, because Icarus joins the input port to ``frame_gray`` and a force would hold both.
+The run fails if no ``hclk`` edge took the code while bits of it were still on their way.
+
+Tests of the repaired faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``commit_readback``, ``reset_edges`` and ``frame_crossing`` test the three faults of releases 1.0 and 1.1 that the
+RTL of commit 0591e21 repairs: STATUS[1] in a read straight after COMMIT, the ``clk_core`` ports at a reset of
+``clk_core``, and FRAME across a reset of ``clk_core``. Each was run alone in Icarus, built as above without and
+with ``RTL_PROBES``, on the RTL of commit afa5517 and on a merge of commit 0591e21. Each run takes under one
+second.
+
+===================  ===============  ==========================================================  ==============
+Test                 Build            RTL of afa5517                                              RTL of 0591e21
+===================  ===============  ==========================================================  ==============
+``commit_readback``  plain            BENCH FAIL, 2 errors: STATUS read in the data phase of an   BENCH PASS
+                                      accepted COMMIT reads 00000000, and the same after a byte
+                                      write of COMMIT
+``reset_edges``      plain and        BENCH FAIL, 3 errors: ``s_axis_tready`` falls 0.300 ns      BENCH PASS
+                     ``RTL_PROBES``   after a rising edge of ``clk_core`` and is 0 at the next
+                                      edge, and ``m_axis_tvalid`` falls one edge before the
+                                      reset and withdraws a beat
+``frame_crossing``   ``RTL_PROBES``   BENCH FAIL, 4 errors: FRAME reads 00001000 for one          BENCH PASS
+                                      ``hclk`` cycle in round 0. The other three are the port
+                                      timing check at both resets and an ``m_axis`` beat taken
+                                      while egress is in reset
+===================  ===============  ==========================================================  ==============
+
+A copy of the RTL of afa5517 in which only ``s_axis_tready`` takes a two-stage synchroniser of ``rst_core_n``
+fails ``reset_edges`` in the plain build with 1 error, because ``m_axis_tvalid`` falls one edge before the
+reset and withdraws a beat. With ``RTL_PROBES`` it fails with 3, because ingress is also in reset at the two
+edges at which beats are still taken.
+
+The sign-off bench (``signoff run signoff/gunsan_ogd.toml --only design,bench``) was run on a copy of the tree
+with the RTL of afa5517. Nine of the twelve runs fail in the port timing check at a reset of ``clk_core``,
+``reset_core,ego_reset_core,reset_edges`` also on the early fall and the withdrawn beat of ``reset_edges``, and
+``commit,commit_readback`` also on the two STATUS reads. On the repaired RTL all twelve pass.
 
 Mutant survivors
 ----------------

@@ -42,6 +42,14 @@ module gunsan_ogd_tb;
   localparam int EGO_OVERLAP = 50;
   localparam int EGO_STRAY_BEATS = 64;
 
+  // rst_core_n of reset_edges and frame_crossing falls this share of a clk_core period after a rising edge
+  localparam real RESET_AFTER_EDGE = 0.3;
+
+  // FRAME read in every hclk cycle around a clk_core reset, and the frame number whose Gray code 0x1fff has 13 bits
+  // set
+  localparam int FRAME_READS = 48;
+  localparam logic [15:0] GRAY_FRAME = 16'h1555;
+
   // hclk cycles from the end of a COMMIT data phase to the tuser beat that is meant to load the set
   localparam int COMMIT_MARGIN = 5;
   // FRAME and the clk_core flags of STATUS lag by up to six hclk cycles
@@ -246,9 +254,15 @@ module gunsan_ogd_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int core_reset_len = 20;
-  bit core_reset_acted = 1'b0;
+  logic [1:0] core_reset_seen = 2'bxx;
+  bit core_in_reset = 1'b0;
+  bit core_ports_checked = 1'b0;
   int core_resets = 0;
   bit first_beat_offered = 1'b0;
+
+  // clk_core outputs change only at a rising edge of clk_core, checked from the end of the first power-on reset
+  realtime core_rise_at = -1.0;
+  bit port_timing_check = 1'b0;
 
   // hclk side
   int hclk_cycle = 0;
@@ -341,10 +355,13 @@ module gunsan_ogd_tb;
   endtask
 
   // clocks
+  // the time of a rising edge is taken before the edge, so that no process can see the edge first
   initial begin : core_clock
     wait (clocks_running);
     forever begin
       #(period_ns / 2.0);
+      if (!clk_core)
+        core_rise_at = $realtime;
       clk_core = ~clk_core;
     end
   end
@@ -369,6 +386,12 @@ module gunsan_ogd_tb;
     end
   end
 
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tid or m_axis_tuser or m_axis_tdata) begin
+    if (port_timing_check && $realtime != core_rise_at)
+      report_error($sformatf("clk_core outputs changed %0.3f ns after a rising edge of clk_core: s_axis_tready %b, m_axis_tvalid %b, tlast %b, tid %b, tuser %b",
+                             $realtime - core_rise_at, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tid, m_axis_tuser));
+  end
+
   task core_reset_flush;
     grid_cut = grid_beat;
     ray_cut = ray_beat;
@@ -384,6 +407,8 @@ module gunsan_ogd_tb;
 
   task core_sample;
     bit in_reset;
+    bit entering;
+    bit ports_checked;
     bit first_after;
     bit starting;
     cycle++;
@@ -391,40 +416,38 @@ module gunsan_ogd_tb;
       fatal($sformatf("watchdog: no end after %0d cycles, waiting for %s", cycle, phase));
 
     // reset state
-    first_after = 1'b0;
-    if (!rst_core_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-      if (core_low_edges == 1)
-        core_reset_flush();
-      // the reset is asynchronous in silicon, but a simulator may see it only at the next edge
-      if (core_low_edges >= 3)
-        core_reset_acted = 1'b1;
-    end else if (core_high_edges < 3) begin
-      core_high_edges++;
-      if (core_high_edges == 3) begin
-        first_after = 1'b1;
-        core_low_edges = 0;
-      end
-    end
-    in_reset = !rst_core_n || core_high_edges < 3;
-
-    if (in_reset && core_reset_acted) begin
+    // The clk_core reset follows rst_core_n as seen at the edge two before, in both directions, so a release
+    // that one edge sees ends it for one cycle. Unknown history at power-on counts as reset, but is not checked.
+    in_reset = core_reset_seen[1] !== 1'b1;
+    entering = in_reset && !core_in_reset;
+    first_after = !in_reset && core_in_reset;
+    core_in_reset = in_reset;
+    if (entering)
+      core_reset_flush();
+    ports_checked = core_reset_seen[1] === 1'b0;
+    if (ports_checked) begin
       if (s_axis_tready !== 1'b0)
         report_error("s_axis_tready is not low while clk_core is in reset");
       if (m_axis_tvalid !== 1'b0)
         report_error("m_axis_tvalid is not low while clk_core is in reset");
     end
     if (first_after) begin
-      core_reset_acted = 1'b0;
       first_beat_offered = s_axis_tvalid;
       if (s_axis_tvalid && s_axis_tready !== 1'b1)
         report_error("the beat offered in the first cycle after the clk_core reset was not taken");
     end
+    core_reset_seen = {core_reset_seen[0], rst_core_n};
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges < 3) begin
+      core_high_edges++;
+    end
 
     // side-band outputs after a clk_core reset
-    if (!rst_core_n && core_low_edges == 3)
+    if (ports_checked && !core_ports_checked)
       egress_quiet = 1'b1;
+    core_ports_checked = ports_checked;
     if (egress_quiet && m_axis_tvalid === 1'b1)
       egress_quiet = 1'b0;
     if (egress_quiet && {m_axis_tlast, m_axis_tid, m_axis_tuser} !== 3'b000) begin
@@ -902,12 +925,19 @@ module gunsan_ogd_tb;
     ahb_free_at = $realtime;
   endtask
 
-  // rst_core_n alone, asserted between edges and released by the clk_core side after the given edges
+  // rst_core_n is released by core_drive once it has been low at the given number of edges, counted afresh at
+  // every assertion
+  task core_assert(input int edges);
+    rst_core_n = 1'b0;
+    core_reset_len = edges;
+    core_low_edges = 0;
+  endtask
+
+  // rst_core_n alone, asserted between edges
   task core_reset(input int edges);
     @(posedge clk_core);
     #(0.4 * period_ns);
-    rst_core_n = 1'b0;
-    core_reset_len = edges;
+    core_assert(edges);
     wait (rst_core_n);
   endtask
 
@@ -917,8 +947,7 @@ module gunsan_ogd_tb;
 
   task both_resets;
     ahb_align();
-    rst_core_n = 1'b0;
-    core_reset_len = 16;
+    core_assert(16);
     hreset_pulse(8);
   endtask
 
@@ -1953,8 +1982,7 @@ module gunsan_ogd_tb;
     // pending set for frame 0 is discarded all the same; the frame uses the reset values
     @(posedge clk_core);
     #(0.4 * period_ns);
-    rst_core_n = 1'b0;
-    core_reset_len = 16;
+    core_assert(16);
     core_cycles(3);
     plan_go[e7] = 1'b1;
     wait (rst_core_n);
@@ -2128,6 +2156,210 @@ module gunsan_ogd_tb;
     core_cycles(100);
   endtask
 
+  // STATUS read in the data phase of a COMMIT write
+  task test_commit_readback;
+    logic [31:0] value;
+    watchdog_cycles = 5000;
+    phase = "STATUS read in the data phase of COMMIT";
+    expect_status(32'h0, 32'hffffffff, "STATUS before COMMIT");
+
+    // accepted COMMIT, then a second read
+    ahb_write_read(REG_CTRL, WORD, 32'h1, REG_STATUS, value);
+    if (value !== 32'h1 << COMMIT_BUSY)
+      report_error($sformatf("STATUS read in the data phase of an accepted COMMIT: expected %08h, got %08h", 32'h1 << COMMIT_BUSY, value));
+    expect_status(32'h1 << COMMIT_BUSY, 32'hffffffff, "STATUS read after the first read");
+
+    // ignored COMMIT
+    ahb_write_read(REG_CTRL, WORD, 32'h1, REG_STATUS, value);
+    if (value !== ((32'h1 << COMMIT_BUSY) | (32'h1 << COMMIT_IGNORED)))
+      report_error($sformatf("STATUS read in the data phase of a COMMIT while busy: expected %08h, got %08h",
+                             (32'h1 << COMMIT_BUSY) | (32'h1 << COMMIT_IGNORED), value));
+
+    // hresetn cancels the commit, which clk_core has not taken without a frame start
+    hreset_pulse(8);
+    expect_status(32'h0, 32'hffffffff, "STATUS after hresetn cancelled the commit");
+
+    // accepted COMMIT by a byte write to lane 0
+    ahb_write_read(REG_CTRL, BYTE, 32'hfefefe01, REG_STATUS, value);
+    if (value !== 32'h1 << COMMIT_BUSY)
+      report_error($sformatf("STATUS read in the data phase of a byte write of COMMIT: expected %08h, got %08h", 32'h1 << COMMIT_BUSY, value));
+    expect_status(32'h1 << COMMIT_BUSY, 32'hffffffff, "STATUS read after the byte write's first read");
+  endtask
+
+  // rst_core_n between edges with s_axis_tready high and m_axis_tvalid held high by a stall
+  task test_reset_edges;
+    int e0;
+    int edges;
+    load_scenario("normal");
+    watchdog_cycles = 20000;
+    plan_frame(0, 0, e0);
+    write_set(0, 0, 32'h0);
+    commit();
+    hclk_idle(COMMIT_MARGIN);
+    plan_go[e0] = 1'b1;
+    wait_started(1);
+
+    phase = "the first grid beat";
+    wait (m_axis_tvalid === 1'b1);
+    tready_hold_low = 1'b1;
+    core_cycles(4);
+
+    phase = "s_axis_tready and m_axis_tvalid both high";
+    edges = 0;
+    @(posedge clk_core);
+    while (!(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1) && edges < 100) begin
+      @(posedge clk_core);
+      edges++;
+    end
+    if (edges >= 100)
+      fatal("s_axis_tready and m_axis_tvalid were not high together while egress was stalled");
+
+    // the beats that remain of the entry are offered through the reset and dropped after it
+    plan_beats[e0] = drv_beat + 48;
+    phase = "rst_core_n between edges";
+    #(RESET_AFTER_EDGE * period_ns);
+    core_assert(16);
+    $display("rst_core_n falls at %0.1f ns, %0.2f ns after a rising edge of clk_core, s_axis_tready %b, m_axis_tvalid %b",
+             $realtime, $realtime - core_rise_at, s_axis_tready, m_axis_tvalid);
+
+    // the outputs as they stood at the fall, up to the first edge after it
+    @(posedge clk_core);
+    if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b1)
+      report_error($sformatf("at the first clk_core edge after rst_core_n fell: s_axis_tready %b and m_axis_tvalid %b, expected 1 and 1",
+                             s_axis_tready, m_axis_tvalid));
+    wait (rst_core_n);
+    wait_core_running();
+    if (!first_beat_offered)
+      report_error("no beat was offered in the first cycle after the clk_core reset");
+    core_cycles(20);
+    tready_hold_low = 1'b0;
+  endtask
+
+  // back-to-back reads of one address, one in every hclk cycle
+  logic [31:0] stream_reads [0:FRAME_READS-1];
+
+  task ahb_read_every_cycle(input logic [11:0] address, input int count);
+    int i;
+    ahb_align();
+    for (i = 0; i <= count; i++) begin
+      if (i < count) begin
+        hsel = 1'b1;
+        htrans = NONSEQ;
+        hwrite = 1'b0;
+        haddr = address;
+        hsize = WORD;
+        hburst = 3'b000;
+      end else begin
+        ahb_idle_bus();
+      end
+      @(posedge hclk);
+      if (i > 0) begin
+        stream_reads[i - 1] = hrdata;
+        if ((^(hrdata) === 1'bx))
+          report_error($sformatf("hrdata unknown on a read of 0x%03h", address));
+      end
+      #(hclk_hold_ns);
+    end
+    ahb_idle_bus();
+    ahb_free_at = $realtime;
+  endtask
+
+`ifdef RTL_PROBES
+  // A beat taken at an edge at which the logic behind the port applies its reset is lost inside the design.
+  always @(posedge clk_core) begin
+    if (port_timing_check && s_axis_tvalid && s_axis_tready === 1'b1 && dut.u_ingress.rst !== 1'b0)
+      report_error("a beat was taken on s_axis at a clk_core edge at which ingress is in reset");
+    if (port_timing_check && m_axis_tvalid === 1'b1 && m_axis_tready && dut.u_egress.rst !== 1'b0)
+      report_error("a beat was taken on m_axis at a clk_core edge at which egress is in reset");
+  end
+
+  // frame_gray reaches u_frame_sync with a transport delay of its own for each bit, spread over the 1.0 ns that
+  // bounds the crossing, so that an hclk edge can take bits of the old and the new code
+  logic [15:0] gray_arrival;
+  logic [15:0] gray_first_stage;
+  bit gray_skew = 1'b0;
+  int gray_in_flight = 0;
+
+  for (genvar i = 0; i < 16; i++) begin : gen_gray_arrival
+    localparam real DELAY_NS = 0.05 + 0.075 * (i % 13);
+    always @(dut.u_ctrl.u_cdc.frame_gray[i])
+      gray_arrival[i] <= #(DELAY_NS) dut.u_ctrl.u_cdc.frame_gray[i];
+  end
+
+  // Icarus joins an input port to the net that drives it, so a force on u_frame_sync.d would hold frame_gray as
+  // well. The first stage of the synchroniser is forced instead, with what it takes from the late bits.
+  always @(posedge hclk) begin
+    gray_first_stage <= gray_arrival;
+    if (gray_skew && gray_arrival !== dut.u_ctrl.u_cdc.frame_gray)
+      gray_in_flight++;
+  end
+
+  // FRAME read in every hclk cycle across a reset of clk_core at frame GRAY_FRAME. The second round asserts the
+  // reset one clk_core cycle later against hclk, so that in one of the two an hclk edge falls within the spread
+  // of arrivals whichever clk_core edge changes frame_gray.
+  task test_frame_crossing;
+    int round;
+    int entry;
+    int i;
+    bit cleared;
+    load_scenario("normal");
+    watchdog_cycles = 6000;
+    for (round = 0; round < 2; round++) begin
+      plan_add(frame_input[0], 16, -1, -1, 1'b1, 1'b0, entry);
+
+      // Running 5,461 frames would take minutes, so the frame counter of clk_core is set to GRAY_FRAME between
+      // edges just before the frame starts. The frame has no set and is cut by the reset.
+      phase = $sformatf("frame %0d of round %0d", GRAY_FRAME, round);
+      @(posedge clk_core);
+      #(RESET_AFTER_EDGE * period_ns);
+      dut.u_ingress.frame_number = GRAY_FRAME;
+      plan_go[entry] = 1'b1;
+      wait_started(1);
+      hclk_idle(STATUS_LAG);
+      ahb_expect(REG_FRAME, GRAY_FRAME, 32'hffffffff, "FRAME before the clk_core reset");
+
+      force dut.u_ctrl.u_cdc.u_frame_sync.meta = gray_first_stage;
+      gray_skew = 1'b1;
+      phase = $sformatf("FRAME across the clk_core reset of round %0d", round);
+      fork
+        ahb_read_every_cycle(REG_FRAME, FRAME_READS);
+        begin
+          repeat (4) @(posedge hclk);
+          repeat (round + 1) @(posedge clk_core);
+          #(RESET_AFTER_EDGE * period_ns);
+          core_assert(16);
+        end
+      join
+      wait_core_running();
+      gray_skew = 1'b0;
+      release dut.u_ctrl.u_cdc.u_frame_sync.meta;
+
+      // the old number until it reads 0, and 0 from then on
+      cleared = 1'b0;
+      for (i = 0; i < FRAME_READS; i++) begin
+        if (stream_reads[i] === 32'h0)
+          cleared = 1'b1;
+        else if (cleared)
+          report_error($sformatf("round %0d, read %0d of FRAME in consecutive hclk cycles: %08h after 0, expected 0",
+                                 round, i, stream_reads[i]));
+        else if (stream_reads[i] !== GRAY_FRAME)
+          report_error($sformatf("round %0d, read %0d of FRAME in consecutive hclk cycles: %08h, expected %08h or 0",
+                                 round, i, stream_reads[i], GRAY_FRAME));
+      end
+      if (!cleared)
+        report_error($sformatf("round %0d: FRAME did not read 0 within %0d hclk cycles of the clk_core reset", round, FRAME_READS));
+    end
+    $display("frame_gray was in flight at %0d hclk edges", gray_in_flight);
+    if (gray_in_flight == 0)
+      report_error("no hclk edge took frame_gray in flight, so the crossing was not tested");
+  endtask
+`else
+  task test_frame_crossing;
+    check_complete = 1'b0;
+    report_error("frame_crossing reaches inside the design, so it runs only on the RTL in a build with RTL_PROBES defined");
+  endtask
+`endif
+
   task final_checks;
     core_cycles(50);
     if (grid_beat != 0 || ray_beat != 0)
@@ -2177,15 +2409,15 @@ module gunsan_ogd_tb;
 
   task power_on_reset;
     phase = "the power-on reset";
-    rst_core_n = 1'b0;
+    core_assert(20);
     hresetn = 1'b0;
-    core_reset_len = 20;
     repeat (12) @(posedge hclk);
     #(hclk_hold_ns);
     hresetn = 1'b1;
     ahb_idle_bus();
     ahb_free_at = $realtime;
     wait_core_running();
+    port_timing_check = 1'b1;
   endtask
 
   // Every test is a process of its own, started by name. Verilator then gives each test a function of its own,
@@ -2227,6 +2459,12 @@ module gunsan_ogd_tb;
       return 16;
     if (name == "ego_reset_ahb")
       return 17;
+    if (name == "commit_readback")
+      return 18;
+    if (name == "reset_edges")
+      return 19;
+    if (name == "frame_crossing")
+      return 20;
     return 0;
   endfunction
 
@@ -2336,6 +2574,24 @@ module gunsan_ogd_tb;
   initial begin : ego_reset_ahb_process
     wait (test_request == 17);
     test_ego_reset_ahb();
+    test_request = 0;
+  end
+
+  initial begin : commit_readback_process
+    wait (test_request == 18);
+    test_commit_readback();
+    test_request = 0;
+  end
+
+  initial begin : reset_edges_process
+    wait (test_request == 19);
+    test_reset_edges();
+    test_request = 0;
+  end
+
+  initial begin : frame_crossing_process
+    wait (test_request == 20);
+    test_frame_crossing();
     test_request = 0;
   end
 
