@@ -6,7 +6,7 @@ CONFIG := signoff/gunsan_ogd.toml
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: test cases model-test lint ci-signoff ci-flow xcheck probes picture
+.PHONY: test cases model-test lint ci-signoff ci-flow xcheck probes picture layout-picture
 
 include flow/flow.mk
 
@@ -58,7 +58,11 @@ ci-flow: place-global
 
 test: model-test xcheck probes ci-signoff ci-flow
 
-# layout picture of the README from the placed database
+# pictures of the placed and the routed database
 picture: $(FLOW_DIR)/place.odb
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_TXT=$(FLOW_DIR)/picture.txt openroad -exit -no_init scripts/picture_dump.tcl > $(FLOW_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/picture.txt doc/images/placement.png
+
+layout-picture: $(FLOW_DIR)/final.odb
+	PICTURE_DB=$(FLOW_DIR)/final.odb PICTURE_TXT=$(FLOW_DIR)/layout_picture.txt openroad -exit -no_init scripts/picture_dump.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/layout_picture.txt doc/images/layout.png
