@@ -17,7 +17,7 @@ define run_stage
 	$(OPENROAD_RUN) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan pdn place-global place cts route-global route eco final sources drop check-straps check-floorplan flow-clean FORCE
+.PHONY: tech synth floorplan pdn place-global place cts route-global route eco final sources sources-update drop check-straps check-floorplan flow-clean FORCE
 FORCE:
 
 tech: $(TECH_LEF)
@@ -134,10 +134,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	mv $(FLOW_DIR)/final.tmp.gds $@
 	tail -1 $(FLOW_DIR)/stream_gds.log
 
-# bump feed points for sign-off, written from the grid
+# bump feed points for sign-off, written from the grid; sign-off's rebuilt check compares them with
+# the committed copy, which sources-update renews
 sources: $(FLOW_DIR)/pdn.odb
 	$(FLOW_ENV) BUMP_DB=$(FLOW_DIR)/pdn.odb BUMP_OUT=$(FLOW_DIR)/gunsan_ogd.sources.toml \
 	    openroad -exit -no_init scripts/fp_bumps.tcl
+
+sources-update: sources
 	cp $(FLOW_DIR)/gunsan_ogd.sources.toml signoff/gunsan_ogd.sources.toml
 
 # static drop of the floorplan's grid at the budgeted power
