@@ -254,7 +254,8 @@ module gunsan_ogd_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int core_reset_len = 20;
-  logic [1:0] core_reset_seen = 2'bxx;
+  logic [1:0] core_reset_seen = 2'b00;
+  int core_edges_seen = 0;
   bit core_in_reset = 1'b0;
   bit core_ports_checked = 1'b0;
   int core_resets = 0;
@@ -417,14 +418,16 @@ module gunsan_ogd_tb;
 
     // reset state
     // The clk_core reset follows rst_core_n as seen at the edge two before, in both directions, so a release
-    // that one edge sees ends it for one cycle. Unknown history at power-on counts as reset, but is not checked.
-    in_reset = core_reset_seen[1] !== 1'b1;
+    // that one edge sees ends it for one cycle. The first two edges have no such history, and count as reset
+    // without a check, since the synchroniser holds its power-on state until then. The history is counted
+    // rather than left unknown, because the netlist runs are two-state.
+    in_reset = core_edges_seen < 2 || core_reset_seen[1] !== 1'b1;
     entering = in_reset && !core_in_reset;
     first_after = !in_reset && core_in_reset;
     core_in_reset = in_reset;
     if (entering)
       core_reset_flush();
-    ports_checked = core_reset_seen[1] === 1'b0;
+    ports_checked = core_edges_seen >= 2 && core_reset_seen[1] === 1'b0;
     if (ports_checked) begin
       if (s_axis_tready !== 1'b0)
         report_error("s_axis_tready is not low while clk_core is in reset");
@@ -437,6 +440,8 @@ module gunsan_ogd_tb;
         report_error("the beat offered in the first cycle after the clk_core reset was not taken");
     end
     core_reset_seen = {core_reset_seen[0], rst_core_n};
+    if (core_edges_seen < 2)
+      core_edges_seen++;
     if (!rst_core_n) begin
       core_low_edges++;
       core_high_edges = 0;
