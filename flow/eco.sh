@@ -1,5 +1,5 @@
 #!/bin/bash
-# The ECO stage on the routed database: extraction, repair, and the incremental route,
+# The ECO stage on the routed database: extraction, the clock pins over the slew limit, repair, and the incremental route,
 # in rounds until a round finds no timing miss and no router violation (three at most). A route runs again,
 # three times at most, with the nets of any pin that the router reports without an
 # access point (DRT-1231) added to those it routes.
@@ -35,6 +35,19 @@ for round in 1 2 3; do
     rm -f "$build/eco_clean"
     ECO_FROM=$from run flow/eco_extract.tcl > "$build/eco_extract_$round.log" 2>&1 \
         || { tail -20 "$build/eco_extract_$round.log"; exit 1; }
+    run flow/eco_clock.tcl > "$build/eco_clock_$round.log" 2>&1 \
+        || { tail -20 "$build/eco_clock_$round.log"; exit 1; }
+    grep "^eco" "$build/eco_clock_$round.log" | tail -4
+    # SRAMs clocked less than 40 ps ahead of their launching registers once routed
+    status=0
+    CLOCK_DB="$build/eco_in.odb" CLOCK_SPEF="$build/eco_before.spef" openroad -exit -no_init scripts/clock_report.tcl \
+        > "$build/eco_sram_$round.log" 2>&1 || status=$?
+    if [ "$status" -ne 0 ] && ! grep -q "^clock_report: FAIL SRAM clock offset" "$build/eco_sram_$round.log"; then
+        tail -20 "$build/eco_sram_$round.log"
+        exit 1
+    fi
+    awk '$NF == "outside" && $5 < 40.0 {print $1}' "$build/eco_sram_$round.log" > "$build/eco_sram_late.txt"
+    grep "^clock_report" "$build/eco_sram_$round.log" | sed 's/^clock_report/eco/'
     ECO_FROM=$from run flow/eco.tcl > "$build/eco_repair_$round.log" 2>&1 \
         || { tail -30 "$build/eco_repair_$round.log"; exit 1; }
     echo "eco: round $round"

@@ -75,9 +75,30 @@ foreach line [split [read $in] \n] {
 close $in
 puts "eco: $violations router violations in $drc_report, on [dict size $violation_nets] nets"
 
+# clock pins over sign-off's slew limit, listed by flow/eco_clock.tcl at the typical corner
+set clock_slew_pins {}
+set in [open $build_dir/eco_clock_slew.txt]
+foreach line [split [read $in] \n] {
+    if {$line ne ""} {
+        lappend clock_slew_pins $line
+    }
+}
+close $in
+
+# SRAMs whose clock the routed layout brings too late, listed from scripts/clock_report.tcl
+set late_srams {}
+set in [open $build_dir/eco_sram_late.txt]
+foreach line [split [read $in] \n] {
+    if {$line ne ""} {
+        lappend late_srams $line
+    }
+}
+close $in
+
 # a round with nothing to repair ends the stage
 set timing_misses [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
-                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [llength $clock_slew_pins] + [llength $late_srams]}]
 if {!$timing_misses && !$violations} {
     puts "eco: nothing to repair"
     set done [open $build_dir/eco_clean w]
@@ -93,6 +114,58 @@ foreach inst [[block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# The tree builder can hang a few registers at the far end of a long wire of an upper
+# level, where their clock slew passes sign-off's limit. Each such group gets a clock
+# buffer of its own beside it, fed from the same net, which takes them off the wire; the
+# hold and setup repair below then meets the later clock at those registers.
+set clock_groups {}
+foreach name $clock_slew_pins {
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "eco: no clock pin $name"
+    }
+    dict lappend clock_groups [[$iterm getNet] getName] $iterm
+}
+dict for {net_name iterms} $clock_groups {
+    set x 0
+    set y 0
+    set names {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $names] \
+        -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+        -buffer_name eco_clock_buffer -net_name eco_clock_net
+    puts "eco: clock buffer for $count pins of $net_name"
+}
+
+# An SRAM clocked too late loses the last delay buffer that the tree stage put ahead of
+# its clock buffer (about 20 ps at the slow corner), and the net before it takes its load.
+set edited_nets {}
+foreach name $late_srams {
+    set clock_pin [[[block] findInst $name] findITerm clk]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    set delay [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    set delay_name [$delay getName]
+    if {![string match sram_clock_delay_* $delay_name]} {
+        puts "eco: no delay buffer left ahead of the clock of $name"
+        continue
+    }
+    set in_net [[$delay findITerm A] getNet]
+    set out_net [[$delay findITerm Y] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $in_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $out_net
+    dict set edited_nets [$in_net getName] $in_net
+    puts "eco: $delay_name removed ahead of the clock of $name"
+}
+
 if {$timing_misses} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
@@ -132,7 +205,7 @@ foreach inst [[block] getInsts] {
 }
 
 # nets of new, resized or moved cells lose their wires, as do the router's
-set touched $violation_nets
+set touched [dict merge $violation_nets $edited_nets]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -113,7 +113,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	grep "DRT-0199" $(FLOW_DIR)/route.log | tail -1
 
 # ECO on the routed database: the last misses, repaired on its extracted wires
-ECO_FILES = flow/eco.sh flow/extract.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/nets_of_pins.tcl
+ECO_FILES = flow/eco.sh flow/extract.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_route.tcl scripts/nets_of_pins.tcl
 
 $(FLOW_DIR)/eco.stamp: FORCE $(FLOW_DIR)/route.odb
 	@$(STAMP) $@ $(ECO_FILES) flow/clocked_sdc.tcl constraints/func.sdc $(FLOW_LIBRARY) $(FLOW_DIR)/route.stamp
