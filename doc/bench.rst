@@ -34,7 +34,9 @@ of ``clk_core`` are in reset when ``rst_core_n`` was low at the edge two before,
 high there. So ``s_axis_tready`` and ``m_axis_tvalid`` must be low from the third edge that sees ``rst_core_n``
 low, the first cycle after the reset is sampled at the third edge that sees it high, and a release that only
 one edge sees gives one cycle out of reset. Beats at the first two edges after the fall are checked as in normal
-operation, and the packet counts are cleared at the first edge in reset.
+operation, and the packet counts are cleared at the first edge in reset. The first two edges after power-on
+have no such history and count as reset without a check, since the synchroniser holds its power-on state until
+then. The history is counted rather than left unknown, because sign-off's netlist runs are two-state.
 
 The frames started since the last reset of ``clk_core`` are counted at the ingress port, and each is mapped to
 the model frame that its plan entry names. Every grid and ray beat is compared with that model frame.

@@ -7,8 +7,8 @@ long edge against the NPU and the NoC bridge on the south side, and its AHB, clo
 north. The hand-off views are built by ``make views``: GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist, SPEF and the SDC of each mode.
 
-Figures in these notes are from the release layout (built by ``make signoff`` at commit 4625d62, ``runs/release.rst``) unless
-another run is named. The pin
+Figures in these notes are from the layout of release 1.2 (built by ``make signoff`` at commit 8121683 on the
+routed database of a clean checkout, ``runs/release_1_2.rst``) unless another run is named. The pin
 tables and the clock insertion delays are generated from a routed database and name the run they were read
 from. They are renewed from a later run by
 
@@ -71,7 +71,7 @@ The VSS rows are centred on the die, at y = 2.6 + 50 k um (k = 0 to 4), and the 
 k um (k = 0 to 3), so each rail has a bump within 32 um of every corner of the die. Every bump lies on a
 crossing of its rail's M6 and M7 straps, with the landing straps of the grid around it (specification, Power
 grid). ``scripts/fp_bumps.tcl`` derives the points from the die and checks that each lies on a V6 via of its
-rail (``make sources``). It writes them to ``signoff/gunsan_ogd.sources.toml``, where sign-off's drop analysis
+rail (``make sources``), and ``make sources-update`` copies them to ``signoff/gunsan_ogd.sources.toml``, where sign-off's drop analysis
 takes them as ideal supply sources.
 
 The bumps themselves belong to the SoC. The block must be placed so that the SoC's bump lattice falls on these
@@ -83,21 +83,22 @@ Static drop
 ~~~~~~~~~~~
 
 The specification's limit is 2% of 0.70 V, 14 mV a rail. Sign-off measures the block's static drop from the
-feed points, held at the supply, with the power of the bench's workload at the typical corner (83.6 mW, which is
-119.5 mA a rail). The drop of the SoC from the bump to the feed points adds to the block's, so the SoC must
+feed points, held at the supply, with the power of the bench's workload at the typical corner (83.9 mW, which is
+119.9 mA a rail). The drop of the SoC from the bump to the feed points adds to the block's, so the SoC must
 keep its part within what the block leaves of the 2%. The split between the levels is agreed at integration.
 
 ======  =========================  ====================  =========================================
-Rail    Block drop, release        Worst point           Left for the SoC within 2%
+Rail    Block drop, release 1.2    Worst point           Left for the SoC within 2%
 ======  =========================  ====================  =========================================
-VDD     9.61 mV (1.37%)            bitmap SRAM 3         4.39 mV (0.63%)
-VSS     9.53 mV (1.36%)            bitmap SRAM 3         4.47 mV (0.64%)
+VDD     11.8 mV (1.68%)            bitmap SRAM 1         2.2 mV (0.32%)
+VSS     11.6 mV (1.66%)            bitmap SRAM 3         2.4 mV (0.34%)
 ======  =========================  ====================  =========================================
 
-The worst point of both rails is at ``u_ray.u_bmbank3.u_sram.u_ram`` (178.9, 138.2 um). These release figures
-were measured with each bump feeding every crossing of its rail's M7 and M6 straps under a 16 um pad, 4 to 6
-points a bump, on the grid of release 1.0. The block's own budget is 11.2 mV above M5 and 2.8 mV below
-(specification, Power grid). These figures rest on the SRAM power estimates (see Estimates).
+The worst point of VDD is at ``u_ray.u_bmbank1.u_sram.u_ram`` (178.9, 162.0 um) and that of VSS at
+``u_ray.u_bmbank3.u_sram.u_ram`` (178.9, 137.9 um), with each bump feeding one point. The block's own budget is 11.2 mV above M5 and 2.8 mV below (specification, Power
+grid). These figures rest on the SRAM power estimates (see Estimates). Releases 1.0 and 1.1 were measured on
+their own grid with each bump feeding every crossing of its rail's M7 and M6 straps under a 16 um pad (VDD
+9.61 mV, VSS 9.53 mV), which the one-point feed of the specification does not give.
 
 Clocks
 ------
@@ -188,7 +189,8 @@ Port timing
 -----------
 
 The port budgets count from the mean clock arrival over all the block's registers (see Clock insertion delay).
-Every port path is one register to or from the pin.
+Every port path is one register to or from the pin. ``s_axis_tready`` and ``m_axis_tvalid``, ``tlast``,
+``tid`` and ``tuser`` also pass one gate with the ``clk_core`` reset register.
 
 ==================================  ============  ============  =============  ==========
 Ports                               Input delay   Output delay  Load           Driver
@@ -248,28 +250,30 @@ LVS extracts the connectivity from the same layers as in any block of the kit. `
 the GDS to this, and the final GDS of the release layout has no shape on V7, M8, V8, M9 or V9. Sign-off's
 ``drc`` and ``lvs`` checks passed on that layout.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the ego footprint, a setting of the ray walkers (specification, Ray casting), as an ECO on the
-routed release 1.0 database. For chip integration it changes the following, and nothing else:
+Release 1.2 is laid out from release 1.1's function with three repairs of the RTL and a new power grid. For
+chip integration it changes the following from release 1.1, and nothing else:
 
-- The register map gains EGO_BOX at 0x03C, R/W, reset 0, in the committed set (interface document, register
-  map). In release 1.0 that word reads 0 and ignores writes. Software that leaves EGO_BOX at 0 sees release
-  1.0's ray records exactly.
-- The LEF abstract is unchanged: ``eco/footprint/views/gunsan_ogd.lef`` equals ``views/gunsan_ogd.lef`` byte for
-  byte. Pins, their order and layers, the outline, the power grid and its straps are those of release 1.0.
-- The timing models are renewed in ``eco/footprint/views/`` (slow, typical and fast), with the same pins and
-  arcs. Against the port budgets they give, at slow, typical and fast, setup +108.4, +206.6 and
-  +263.2 ps and hold +54.3, +33.7 and +22.6 ps (``make footprint-integration-sta`` on the database of the
-  fifth route attempt, ``runs/footprint_eco.rst``), against +108.9, +207.2, +263.6 and +57.0, +36.7, +25.5 ps
-  for release 1.0.
-- Each scan chain is longer by the new flip-flops that it took (86 in all, ``runs/footprint_eco.rst``), so the
-  SoC's scan patterns need the new chain lengths from the release 1.1 netlist.
-- The SDC of both modes, the clocks, the resets and the ports are unchanged.
+- At a reset of ``clk_core``, ``s_axis_tready`` and ``m_axis_tvalid``, ``tlast``, ``tid`` and ``tuser`` change
+  only just after a rising edge of ``clk_core``, low from the second edge after ``rst_core_n`` falls (Resets).
+  In releases 1.0 and 1.1 ``s_axis_tready`` fell with ``rst_core_n``, between edges, and the ``m_axis`` output
+  registers took the reset as it was asserted.
+- STATUS[1] reads high in the read straight after an accepted COMMIT, which releases 1.0 and 1.1 read low, and
+  around a reset of ``clk_core`` FRAME reads the number of the frame last started or 0, never another number.
+- The power grid, its supply pins on M7 and the feed points are new (Power), so the SoC's bumps must stand on
+  the new positions. The signal pins, their order and layers and the outline are unchanged.
+- The LEF abstract and the timing models in ``views/`` are renewed from the layout. Against the port budgets
+  the models give, at slow, typical and fast, setup +99.0, +179.7 and +218.8 ps and hold +49.9, +33.9 and +22.4 ps (``make
+  integration-sta``).
+- The two flip-flops of the ``clk_core`` reset synchroniser are on the scan chains, so the SoC's scan patterns
+  need the chain lengths of the release 1.2 netlist.
+- The SDC of both modes, the clocks and the ports are unchanged.
 
-The views of release 1.1 are built by ``make footprint-views`` into ``build/footprint/views``, from the ECO
-database ``build/footprint/flow/final.odb``.
+Release 1.1 added the ego footprint to release 1.0 as an ECO on its routed database, with EGO_BOX at 0x03C in
+the committed set (interface document, register map). Software that leaves EGO_BOX at 0 sees release 1.0's ray
+records exactly.
 
 Estimates
 ---------

@@ -59,6 +59,15 @@ footprint ECO, checked, 9502dbf   route         -       -         -       -     
 footprint ECO, rounds, ee19217    signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst`` (fifth)
 footprint release bars, 2a6c4c9   signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst``
 both releases, clean, 2a6c4c9     signoff       +13.5   0         +6.3    -         0          11,299    ``footprint_eco.rst``
+trial, 1.1 function, afa5517      cts           +10.0   0         +9.9    -         -          -         ``release_1_2.rst``
+trial, 1.1 function, afa5517      route_global  +12.6   0         +9.8    0         -          -         ``release_1_2.rst``
+trial, 1.1 function, afa5517      eco           +28.5   0         +5.2    -         0          -         ``release_1_2.rst``
+release 1.2, 3c9117a              cts           +10.0   0         +9.9    -         -          -         ``release_1_2.rst``
+release 1.2, 3c9117a              route_global  +14.8   0         +9.9    0         -          -         ``release_1_2.rst``
+release 1.2, 3c9117a              eco           +30.3   0         +2.1    -         0          -         ``release_1_2.rst``
+release 1.2 sign-off, aeb650d     signoff       +30.3   0         +2.1    -         0          11,401    ``release_1_2.rst`` (clocks)
+ECO clock repair, 8b3e56a         eco           +30.3   0         +4.4    -         0          -         ``release_1_2.rst``
+release 1.2, 8121683              signoff       +30.3   0         +4.4    -         0          11,398    ``release_1_2.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,
