@@ -87,7 +87,11 @@ the ECO stage, so the footprint logic costs the flow no timing.
 Sign-off
 --------
 
-``signoff run --record`` on that build at aeb650d (the same layout inputs, with the views committed) gave::
+``signoff run --record`` on that build at aeb650d (the same layout inputs, with the views committed) gave the
+result below. Before it, a make started from another checkout with that build folder as its ``FLOW_DIR`` had
+rebuilt the stages from the floorplan to the tree in it and was stopped. Sign-off read only ``synth.v``, the
+final database, GDS and views and the feed points, which that make left unchanged (``synth.v`` it wrote again
+equal byte for byte)::
 
     SIGNOFF FAIL gunsan_ogd (not signed off): 27 passed; failed: gatesim, clocks, faults
 
