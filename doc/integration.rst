@@ -7,8 +7,8 @@ long edge against the NPU and the NoC bridge on the south side, and its AHB, clo
 north. The hand-off views are built by ``make views``: GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist, SPEF and the SDC of each mode.
 
-Figures in these notes are from the layout of release 1.2 (built by ``make signoff`` at commit 8121683 on the
-routed database of a clean checkout, ``runs/release_1_2.rst``) unless another run is named. The pin
+Figures in these notes are from the layout of release 1.2 (built by ``make signoff`` on a clean clone of
+commit 65a03ee with an empty build folder, ``runs/release_1_2.rst``) unless another run is named. The pin
 tables and the clock insertion delays are generated from a routed database and name the run they were read
 from. They are renewed from a later run by
 

@@ -68,6 +68,8 @@ release 1.2, 3c9117a              eco           +30.3   0         +2.1    -     
 release 1.2 sign-off, aeb650d     signoff       +30.3   0         +2.1    -         0          11,401    ``release_1_2.rst`` (clocks)
 ECO clock repair, 8b3e56a         eco           +30.3   0         +4.4    -         0          -         ``release_1_2.rst``
 release 1.2, 8121683              signoff       +30.3   0         +4.4    -         0          11,398    ``release_1_2.rst``
+release 1.2, whole, 65a03ee       signoff       +30.3   0         +4.4    -         0          11,398    ``release_1_2.rst``
+release 1.2 bars, 65a03ee         signoff       +30.3   0         +4.4    -         0          11,398    ``release_1_2.rst``
 ================================  ============  ======  ========  ======  ========  =========  ========  ============================
 
 The drop runs read 23.9 mV (VDD) and 34.1 mV (VSS) on the first grid and 9.3 mV and 9.8 mV on the second,

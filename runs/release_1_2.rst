@@ -36,8 +36,8 @@ Test (run)                          Before the repair                           
                                     00000002, got 00000000``
 ``reset_edges`` (reset_core)        ``clk_core outputs changed 0.300 ns after a rising edge of         BENCH PASS
                                     clk_core: s_axis_tready 0``
-``frame_crossing`` (``make          ``round 0, read 6 of FRAME in consecutive hclk cycles: 00001000,   BENCH PASS
-probes``)                           expected 00001555 or 0``
+``frame_crossing`` (make probes)    ``round 0, read 6 of FRAME in consecutive hclk cycles: 00001000,   BENCH PASS
+                                    expected 00001555 or 0``
 ==================================  =================================================================  ==========
 
 ``frame_crossing`` reaches into the design to delay each bit of ``frame_gray`` by its own amount, so it runs
@@ -151,5 +151,31 @@ VSS 11.6 mV (1.66%) from one feed point a bump, and 83.9 mW. Every project check
 ``check_strap_share`` (M6 19.27%, M7 19.05%), ``scan_shift`` and ``integration_sta`` (slow setup +99.0 ps and
 hold +49.9 ps, fast hold +22.4 ps). ``runs/signoff.csv`` holds its figures.
 
-Not done: a whole ``make signoff`` from a clean checkout of 8121683. The stages before the ECO stage of the
-release run were built at aeb650d, whose inputs to them are the same.
+The whole run from a clean checkout
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran on a clean clone of commit 65a03ee, whose layout
+inputs are those of 8121683, with an empty build folder, from 21:55 to 00:36 (2 h 41 min): synthesis to the
+floorplan by 21:57, placement by 22:11, the clock tree by 22:27, global route by 22:34, detailed route by 23:12,
+the ECO stage by 23:42, the GDS and views by 23:47, the signoff command by 00:22 and the project checks after
+it. Each stage's database equalled that of the release run above byte for byte (``place.odb``, ``cts.odb``,
+``route_global.odb``, ``route.odb`` md5 9a25d299, ``final.def`` md5 09a09b1b), the ECO stage's log read the same
+rounds (one clock buffer, ``sram_clock_delay_1`` removed, 185 cells, 367 nets, the route again on DRT-1231), and
+the LEF and the three timing models equalled those committed in ``views/``. It gave::
+
+    SIGNOFF PASS gunsan_ogd: 30 passed; not applicable: frozen, antenna, levels, record
+
+with the figures of the release run above: setup +30.3 ps at SS, hold +15.9, +14.3 and +4.4 ps at SS, TT and
+FF, clock slew 50.1 ps at TT, port skew 40.3 ps (``clk_core``) and 11.6 ps (``hclk``), static drop VDD 11.8 mV
+(1.68%) and VSS 11.6 mV (1.66%) from one feed point a bump, 83.9 mW, 70,609 cells after synthesis and 75,922
+instances. ``--record`` wrote ``runs/signoff.csv`` again with the same content. Every project check passed:
+``slvt_share``, ``gds_layers``, ``sram_power``, ``clock_report`` (every SRAM 40 to 80 ps ahead), ``scan_shift``
+(16 chains), ``check_floorplan``, ``check_strap_share``, ``xcheck``, ``check_views`` (12 checks) and
+``integration_sta`` (slow setup +99.0 ps and hold +49.9 ps, typical +179.7 and +33.9 ps, fast +218.8 and
++22.4 ps). ``doc/pins.rst``, ``doc/insertion_delay.rst`` and ``doc/track_share.rst`` were generated again from
+its ``final.odb`` and differ from the earlier ones only in the run that they name.
+
+``make release-run SIGNOFF_JOBS=8`` (``signoff run signoff/gunsan_ogd.toml --release``) then ran on the same
+build folder, from 00:37 to 01:17, and compared its figures with that ``runs/signoff.csv``::
+
+    SIGNOFF PASS gunsan_ogd: 31 passed; not applicable: frozen, antenna, levels

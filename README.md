@@ -9,24 +9,23 @@ ASAP7 with routing on M1 to M7 only, at 1.0 GHz (`clk_core`) and 500 MHz (`hclk`
 
 ![layout](doc/images/layout.png)
 
-Routed database of release 1.2 (the release run at 8121683, `runs/release_1_2.rst`), fill and taps left
-out: the grid SRAMs in two groups against the east and west edges with the bank slices in their channels,
-the bitmap SRAM cluster, stream pins on the south edge and AHB, clock and scan pins on the north edge.
-Flip-flops are coloured by unit (blue: warp path, orange: ray path, purple: registers and crossings); gates,
-buffers and clock cells that flat synthesis and repair name freely are green with the stream path. Drawn by
-`make layout-picture` (`scripts/picture_dump.tcl` and `scripts/picture.py`); the placement picture of the trial
-netlist is `doc/images/placement.png`.
+Routed database of release 1.2 (the run at 8121683, whose `final.def` the whole run at 65a03ee built again,
+`runs/release_1_2.rst`), fill and taps left out: the grid SRAMs in two groups against the east and west edges with
+the bank slices in their channels, the bitmap SRAM cluster, stream pins on the south edge and AHB, clock and scan
+pins on the north edge. Flip-flops are coloured by unit (blue: warp path, orange: ray path, purple: registers and
+crossings); gates, buffers and clock cells that flat synthesis and repair name freely are green with the stream
+path. Drawn by `make layout-picture` (`scripts/picture_dump.tcl` and `scripts/picture.py`); the placement picture
+of the trial netlist is `doc/images/placement.png`.
 
 Three releases stand in this repository:
 
-- **Release 1.2** (commit 8121683) is release 1.1's function, laid out again by the flow in `flow/` from the RTL in
-  `rtl/`, with three repairs of the RTL and a power grid that meets the static drop from one feed point a bump
-  (`runs/release_1_2.rst`). **It is signed off.** Its layout was built from a clean checkout of aeb650d with an
-  empty build folder through detailed routing. The testbench's repair (92e4bff) and the ECO stage's clock
-  repairs (8b3e56a) came in while it ran, and `make signoff SIGNOFF_FLAGS=--record` ran again on the same
-  build folder at 8121683, from the ECO stage on, and gave SIGNOFF PASS (30 passed) with every project check
-  passing. Its views equal those committed at 8121683 byte for byte. No whole run from a clean checkout of
-  8121683 has been made.
+- **Release 1.2** (commit 65a03ee) is release 1.1's function, laid out again by the flow in `flow/` from the RTL
+  in `rtl/`, with three repairs of the RTL and a power grid that meets the static drop from one feed point a bump
+  (`runs/release_1_2.rst`). **It is signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+  65a03ee with an empty build folder gave SIGNOFF PASS (30 passed) with every project check passing, and
+  `make release-run` on that build then passed the release bars (SIGNOFF PASS, 31 passed). It built the same
+  databases and views as the first release 1.2 run at 8121683, whose layout inputs are the same, and the views in
+  `views/` equal them byte for byte.
 - **Release 1.0** (commit 4625d62) is the block as first specified, and **release 1.1** (commit 2a6c4c9) adds
   the ego footprint (EGO_BOX at 0x03C) as a functional ECO on release 1.0's routed database. Both were signed
   off at their commits (`runs/release.rst`, `runs/footprint_eco.rst`), and both carry three RTL faults that
@@ -54,7 +53,8 @@ utilization that the present netlist reaches in them (52.0% in release 1.2's run
 
 ## Targets and results
 
-Figures of release 1.2, from the `make signoff` run at 8121683 (`runs/release_1_2.rst`), unless another run is named.
+Figures of release 1.2, from the whole `make signoff` run on a clean clone of 65a03ee (`runs/release_1_2.rst`), unless another
+run is named. The first run at 8121683 gave the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,9 +91,6 @@ notes (`doc/integration.rst`); the project's checks, each with a fault that it c
 
 Open or weak:
 
-- No whole `make signoff` from a clean checkout of 8121683 has been made. The release run's build was made from
-  a clean checkout of aeb650d up to detailed routing, and its route database equalled that of an earlier
-  build of the same inputs byte for byte, but the ECO stage and what follows ran only on that build.
 - FF hold is +4.4 ps. The ECO stage repairs hold to 8 ps, and the rerouting of the repaired nets takes some of
   that back, which its last round, repairing only misses, leaves.
 - A release of `rst_core_n` that only one `clk_core` edge sees ends the reset for one cycle, since both edges of
@@ -133,7 +130,7 @@ database and the floorplan check. `.ci/run` on a clean clone of commit 67738c3 w
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
-hand-off views, the signoff command and the project's checks, about three hours on this machine), `make release-run`
+hand-off views, the signoff command and the project's checks, 2 h 41 min from an empty build folder in the run at 65a03ee), `make release-run`
 (the signoff command with the release bars, on the layout in `build/`), `make views` (hand-off views in
 `build/views/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, each written in a session of
 its own, netlist, SPEF and the SDC of each mode), `make views-check` and `make integration-sta` (the views
