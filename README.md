@@ -125,8 +125,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test, the four-state run, the RTL-only runs (`make probes`), `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed
-database and the floorplan check. `.ci/run` on a clean clone of commit 67738c3 with an empty HOME passed in
-1,494 s (25 minutes) on this machine.
+database and the floorplan check. `.ci/run` on a clean clone of commit 699e7e2 with an empty HOME passed in
+1,477 s (25 minutes) on this machine.
 
 Other targets: `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make final` (flow
 stages, each saving a database under `build/flow/`), `make signoff` (the flow to GDS, the bump sources, the
